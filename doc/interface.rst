@@ -1,0 +1,320 @@
+Genipap-GTL interface
+=====================
+
+Genipap-GTL takes the 24 trigger objects of every bunch crossing, evaluates
+the trigger menu in eight tiles and drives one final-OR decision per crossing.
+This note gives what is seen at the ports and registers of the top
+(``gtl_top``) and of the tile (``gtl_tile``), fully enough to verify from.
+Cycles are ``clk`` cycles (831.6 ps) unless they are called AXI cycles
+(``axi_clk``, 1,663.2 ps, two ``clk`` cycles).
+
+Objects
+-------
+
+Every crossing arrives as three 256-bit words in consecutive cycles:
+electron/photon (``obj_type`` 0), jet (1) and muon (2). Each word holds eight
+candidates of 32 bits, candidate ``i`` in bits ``32*i+31 : 32*i``.
+
+=======  ===============================================================
+bits     field
+=======  ===============================================================
+9:0      ET, 0.5 GeV per count, 0 means no candidate
+17:10    eta, two's complement (-128 to 127)
+25:18    phi, 0 to 143, wraps at 144
+27:26    charge: bit 27 valid, bit 26 sign (0 positive, 1 negative)
+29:28    quality
+31:30    isolation
+=======  ===============================================================
+
+A candidate with ET 0, or with phi 144 or above, never matches any
+requirement.
+
+Conditions
+----------
+
+Each tile holds ``SLOTS`` condition slots (``gtl_pkg::SLOTS``, 16 unless the
+package says otherwise, 12 to 20 accepted). A slot holds a control word, the
+pair cuts and three object requirements.
+
+Object requirement ``r`` (0 to 2) matches candidate ``c`` when all of these
+hold:
+
+* ``c`` is not empty (ET not 0, phi below 144),
+* ET is at or above ``et_min``,
+* ``eta_min <= eta <= eta_max``, compared as signed numbers,
+* phi is inside the window ``phi_lo`` to ``phi_hi``. With ``phi_lo <= phi_hi``
+  that is ``phi_lo <= phi <= phi_hi``. With ``phi_lo > phi_hi`` the window
+  wraps: ``phi >= phi_lo`` or ``phi <= phi_hi``,
+* the charge requirement holds (table below),
+* bit ``{isolation, quality}`` of the 16-bit ``lut`` is 1.
+
+============  ===============================================
+charge_req    candidate must have
+============  ===============================================
+0             anything
+1             valid charge, sign 0
+2             valid charge, sign 1
+3             valid charge, either sign
+============  ===============================================
+
+A pair of candidates ``a`` and ``b`` passes the pair cuts when
+
+* ``deta_min <= |eta_a - eta_b| <= deta_max``, where the difference is taken
+  on 9 bits, so eta 100 against -100 gives 200,
+* ``dphi_min <= dphi <= dphi_max``, where ``dphi`` is the shorter way round the
+  144 bins (0 to 72).
+
+The charge correlation ``corr`` is applied over the chosen set:
+
+======  =======================================================================
+corr    chosen set must have
+======  =======================================================================
+0, 3    anything
+1       like sign: every chosen candidate has a valid charge and all signs are equal
+2       opposite sign: every chosen candidate has a valid charge and the signs are not all equal
+======  =======================================================================
+
+The condition of a slot with ``count`` ``n`` is true when ``enable`` is 1 and
+there are ``n`` distinct candidates of the slot's ``type`` such that the
+``j``-th of them matches requirement ``j``, every pair among them passes the
+pair cuts and the set passes the charge correlation. With ``count`` 1 the pair
+cuts and the correlation are not applied. ``count`` 0 and ``type`` 3 give a
+false condition. The network tries 8, 56 or 336 ordered choices.
+
+Algorithms
+----------
+
+Each tile forms eight algorithm bits from its ``SLOTS`` condition bits. Bit
+``b`` is the OR of four terms. Term ``t`` is true when its ``enable`` is 1,
+every condition named in its ``require`` mask is 1 and every condition named in
+its ``veto`` mask is 0. A disabled term is false, so an algorithm with no
+enabled term never fires. Mask bits at or above ``SLOTS`` are not stored and
+read as 0.
+
+Top algorithm ``a`` (0 to 63) is bit ``a % 8`` of tile ``a / 8``, and it is
+bit ``a`` of ``dec_algo``.
+
+Decisions
+---------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The link checker in the top accepts a crossing start on an electron/photon
+word (``obj_valid`` 1, ``obj_type`` 0) when no start has been accepted since
+reset or the previous accepted start was at least 30 cycles earlier. The
+cycle after a start expects the jet word and the cycle after that the muon
+word. Each accepted start gives exactly one ``dec_valid`` pulse, ``11 + SLOTS``
+cycles after the electron/photon word was at the top's ports (27 cycles at 16
+slots).
+
+A crossing is decided as follows:
+
+* it passes when ``run`` was 1 in every cycle from its start to its decision
+  and it is complete,
+* a passing crossing advances the prescale counter of every algorithm whose bit
+  is 1, and ``dec_algo`` carries the prescaled bits,
+* ``dec_final_or`` is the OR of ``dec_algo``,
+* a crossing that does not pass is decided with ``dec_final_or`` and
+  ``dec_algo`` at 0, and advances no counter.
+
+Clearing ``run`` therefore also cancels every crossing already in flight. A
+menu changed by clearing ``run``, writing and setting ``run`` again can never
+decide a crossing from a partly written menu.
+
+Between ``dec_valid`` pulses ``dec_final_or`` and ``dec_algo`` are 0.
+
+Link errors
+~~~~~~~~~~~
+
+* A jet or muon word missing from its cycle is replaced by an all-zero word
+  (eight empty candidates), and the crossing is incomplete. It is decided as 0
+  and counted in ``INCOMPLETE``.
+* Any other valid word is dropped and counted in ``DROPPED``: a jet or muon word
+  outside its cycle, a word of the wrong type in a jet or muon cycle, an
+  electron/photon word less than 30 cycles after the previous accepted start,
+  and every word of ``obj_type`` 3.
+
+Prescale
+~~~~~~~~
+
+Each algorithm has a 24-bit factor ``N`` and a 24-bit count. When a passing
+crossing has the algorithm's bit at 1 (a fire):
+
+* with ``N`` 0 the algorithm is masked and the count stays,
+* with ``count + 1 >= N`` the fire passes and the count returns to 0,
+* otherwise the count increments and the fire is blocked.
+
+So with factor ``N`` the fires ``N``, ``2N``, ``3N`` and so on pass, and
+factor 1 passes every fire. Writing a factor (any byte) clears its count.
+Counts are reset by ``rst_n``; factors are not.
+
+Readout bus
+-----------
+
+``ro_out`` equals ``ro_in`` six cycles earlier: a register at the top's west
+edge, one in each of the four tiles of the row and one at the east edge. Row 0
+carries bits 191:0 and row 1 bits 383:192. The readout path has no reset and
+keeps flowing in every reset.
+
+Configuration
+-------------
+
+AXI4-Lite
+~~~~~~~~~
+
+The slave serves one transfer at a time. Every AXI output comes straight from
+a register.
+
+* A write is accepted only with ``AWVALID`` and ``WVALID`` both high: ``AWREADY``
+  and ``WREADY`` rise together in the AXI cycle after both valids are seen, and
+  fall after the handshake. A half-accepted write never exists.
+* A read is accepted the same way on ``ARVALID`` with ``ARREADY``.
+* When a write and a read are both waiting in the same AXI cycle, the kind not
+  served last goes first (after reset, the write).
+* Address bits 1:0 are ignored. Byte strobes are honoured on every register.
+* A mapped access goes to the core domain. ``BVALID`` or ``RVALID`` rises 3 AXI
+  cycles after the handshake, and a write's response is sent only after it has
+  landed in its register, so writes take effect in order.
+* An unmapped access is answered with SLVERR (read data 0) 1 AXI cycle after
+  the handshake, without reaching the core domain. A write to it changes
+  nothing.
+* ``BVALID`` and ``RVALID`` stay high until ``BREADY`` or ``RREADY``. The next
+  transfer can be accepted in the AXI cycle after the response handshake.
+
+Address map
+~~~~~~~~~~~
+
+Byte addresses, 16 bits. Everything not listed is unmapped.
+
+===============================  ===========  ======================================================
+address                          access       register
+===============================  ===========  ======================================================
+0x0000                           RW           ``CONTROL``: bit 0 ``run``, reset 0
+0x0004                           RO           ``INFO``: bits 7:0 ``SLOTS``, bits 15:8 number of tiles (8)
+0x0008                           RO, W clears ``CROSSINGS``: accepted starts, 32 bits, wraps
+0x000C                           RO, W clears ``INCOMPLETE``: incomplete crossings, 16 bits, saturates
+0x0010                           RO, W clears ``DROPPED``: dropped words, 16 bits, saturates
+0x0100 + 4a (a = 0 to 63)        RW           ``PRESCALE[a]``: bits 23:0 factor, no reset
+0x8000 + 0x1000t + 0x40s + 4w    RW           slot ``s`` (below ``SLOTS``) of tile ``t``, word ``w`` (0 to 7)
+0x8800 + 0x1000t + 0x10i + 4w    RW           term ``i`` (0 to 31, algorithm ``i / 4``, term ``i % 4``) of tile ``t``, word ``w`` (0 to 2)
+===============================  ===========  ======================================================
+
+Writes to ``INFO`` are ignored with OKAY. A write with any strobe set clears a
+counter. Counters are reset by ``rst_n``. Bits not listed read as 0.
+
+Slot words
+~~~~~~~~~~
+
+======  ======================================================================
+word    bits
+======  ======================================================================
+0       0 ``enable``, 2:1 ``type`` (0 e/gamma, 1 jet, 2 muon), 4:3 ``count``, 6:5 ``corr``
+1       7:0 ``deta_min``, 15:8 ``deta_max``, 23:16 ``dphi_min``, 31:24 ``dphi_max``
+2 + 2r  requirement ``r``: 9:0 ``et_min``, 11:10 ``charge_req``, 27:12 ``lut``
+3 + 2r  requirement ``r``: 7:0 ``eta_min``, 15:8 ``eta_max``, 23:16 ``phi_lo``, 31:24 ``phi_hi``
+======  ======================================================================
+
+Term words: word 0 bit 0 ``enable``, word 1 the ``require`` mask, word 2 the
+``veto`` mask (bit ``k`` is condition ``k``).
+
+Configuration is held in flops with no reset. Writes that land while the slot
+or term is in use by a crossing apply to that crossing or the next; which one
+is not specified.
+
+Tile ports
+----------
+
+=================  =====  =======================================================
+port               dir    use
+=================  =====  =======================================================
+clk                in     core clock
+rst_n              in     reset, low, synchronous to ``clk``
+obj_valid          in     object word valid
+obj_type[1:0]      in     0 e/gamma, 1 jet, 2 muon
+obj_data[255:0]    in     eight candidates
+cfg_sel            in     configuration access to this tile, one cycle
+cfg_write          in     1 write, 0 read
+cfg_addr[9:0]      in     word address in the tile window (byte address / 4)
+cfg_wdata[31:0]    in     write data
+cfg_wstrb[3:0]     in     byte strobes
+cfg_rdata[31:0]    out    read data, held until the next read
+alg_valid          out    algorithm bits valid, one cycle a crossing
+alg_bits[7:0]      out    algorithm bits, held until the next ``alg_valid``
+ro_in[191:0]       in     readout bus from the west
+ro_out[191:0]      out    readout bus to the east, one register later
+scan_en            in     scan shift enable
+test_mode          in     test mode
+scan_in[3:0]       in     scan chain inputs
+scan_out[3:0]      out    scan chain outputs
+=================  =====  =======================================================
+
+The tile takes the words of a crossing in three consecutive cycles, as the
+top's link checker delivers them, and relies on starts at least 30 cycles
+apart. With the muon word at its ports in cycle 0, ``alg_valid`` is 1 in cycle
+``4 + SLOTS`` (20 at 16 slots). A configuration access at the ports in cycle
+``n`` lands in its register at the end of cycle ``n + 1``, and a read gives its
+data on ``cfg_rdata`` in cycle ``n + 2``. Unmapped tile addresses read 0 and
+ignore writes.
+
+Top ports
+---------
+
+=========================  =====  ==================================================
+port                       dir    use
+=========================  =====  ==================================================
+clk                        in     core clock
+rst_n                      in     core reset, low, asynchronous
+obj_valid                  in     object word valid
+obj_type[1:0]              in     object type
+obj_data[255:0]            in     eight candidates
+ro_in[383:0]               in     readout bus from the link block
+ro_out[383:0]              out    readout bus to the readout block
+dec_valid                  out    decision valid, one cycle a crossing
+dec_final_or               out    final-OR
+dec_algo[63:0]             out    prescaled algorithm bits
+s_axi_aclk                 in     AXI clock, ``clk`` divided by two
+s_axi_aresetn              in     AXI reset, low, asynchronous
+s_axi_awvalid/awready      in/out write address handshake
+s_axi_awaddr[15:0]         in     write byte address
+s_axi_wvalid/wready        in/out write data handshake
+s_axi_wdata[31:0]          in     write data
+s_axi_wstrb[3:0]           in     byte strobes
+s_axi_bvalid/bready        out/in write response handshake
+s_axi_bresp[1:0]           out    0 OKAY, 2 SLVERR
+s_axi_arvalid/arready      in/out read address handshake
+s_axi_araddr[15:0]         in     read byte address
+s_axi_rvalid/rready        out/in read data handshake
+s_axi_rdata[31:0]          out    read data
+s_axi_rresp[1:0]           out    0 OKAY, 2 SLVERR
+scan_en                    in     scan shift enable
+test_mode                  in     test mode
+scan_in[35:0]              in     scan chains, tile ``k`` on bits ``4k+3:4k``, the top on 35:32
+scan_out[35:0]             out    scan chains
+=========================  =====  ==================================================
+
+Resets
+------
+
+Both resets are asserted asynchronously at the ports and released
+synchronously inside, through a two-flop synchronizer in each domain.
+
+=================  ==========================  ==============================================
+reset              minimum low time            clears
+=================  ==========================  ==============================================
+``rst_n``          4 ``clk`` cycles            ``run``, the link checker, every crossing in flight, prescale counts, error counters, the decision register, the tiles' sequencers, the core side of the AXI handshake
+``s_axi_aresetn``  2 AXI cycles (4 ``clk``)    the AXI slave and the core side of the AXI handshake
+=================  ==========================  ==============================================
+
+The lengths let the synchronizers, the per-tile reset register and the other
+domain see the reset on at least one of its own edges.
+
+* While the core domain is in reset the slave holds ``AWREADY``, ``WREADY`` and
+  ``ARREADY`` low. A transfer accepted before the slave saw the core reset is
+  completed with SLVERR (read data 0). Such a write may or may not have landed.
+* While the AXI domain is in reset every AXI output is 0. A core access in
+  flight finishes in the core, and its response is dropped.
+* The configuration, the prescale factors and the readout path keep their
+  contents through both resets.
+* After the core reset the first accepted electron/photon word starts a
+  crossing. A crossing cut by the reset gives no ``dec_valid``.

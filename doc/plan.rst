@@ -1,0 +1,205 @@
+Genipap-GTL plan
+================
+
+Genipap-GTL is the level-1 global trigger menu block of a collider
+experiment's global trigger processor. On every bunch crossing (25 ns, 30
+cycles of the 1.202 GHz core clock) it takes 24 physics objects from the link
+block, evaluates the trigger menu and drives one final-OR decision. The menu
+is held in configuration flops and loaded over a 32-bit AXI4-Lite port. The
+design is ASAP7, SystemVerilog, with no memories and no macros.
+
+What is seen at the ports and registers is specified in the Genipap-GTL
+interface note. This plan gives the structure, the clocking, the floorplan,
+the power grid and the budgets behind them.
+
+Structure
+---------
+
+================  =======  ==================  ==============================
+level             module   copies              planned cells
+================  =======  ==================  ==============================
+tile              gtl_tile 8, hardened once    27,000
+top               gtl_top  1                   17,000 of its own
+================  =======  ==================  ==============================
+
+Tile ``k`` is instance ``u_tile_k`` and sits in row ``k / 4`` (row 0 is the
+north row) and column ``k % 4`` (column 0 is the west column). Every tile holds
+``SLOTS`` condition slots and evaluates one slot per cycle, so a crossing's
+menu is done in ``SLOTS`` cycles. ``SLOTS`` is set in ``gtl_pkg``. It was chosen
+from the first synthesis as the value in 12 to 20 whose tile cell count comes
+nearest 27,000 (see the run records).
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+Cycles count from the muon word at the tile's ports (cycle 0).
+
+=====  =============  ===========================================================
+stage  cycle, slot k  work
+=====  =============  ===========================================================
+I      -2 to 0        object words captured at the ports, one gated register each
+S0     k              slot read mux, registered
+S1     1 + k          type select, comparator array, pair deltas
+S2     2 + k          pair window cuts and charge relations, match and pair masks
+S3     3 + k          permutation network, condition bit ``k`` registered
+A      3 + SLOTS      algorithm network, algorithm bits registered
+=====  =============  ===========================================================
+
+The S0 register and the engine clock gate are opened by the electron/photon
+word, so slot 0 is selected by the end of cycle 0. The last object read is in
+cycle ``SLOTS``, well before the next crossing's first word in cycle 28, so one
+object buffer is enough.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The algorithm bits are at the tile's ports in cycle ``4 + SLOTS``: 20 cycles
+  at 16 slots and 24 at 20, against the bound of 25.
+* The top adds two cycles in front of the tiles (input and broadcast
+  registers) and three behind them (algorithm capture, prescale, decision), so
+  ``dec_valid`` follows the electron/photon word at the top's ports by
+  ``11 + SLOTS`` cycles.
+* A tile is busy for ``5 + SLOTS`` of the 30 cycles of a crossing, so one
+  crossing per 30 cycles is sustained at every accepted ``SLOTS``. At 20 slots
+  two crossings can be in flight in the top's decision path, and the run
+  tracking keeps one flag per crossing.
+
+Clocking
+--------
+
+===========  ===================  ==================  =========
+clock        source               period              mode
+===========  ===================  ==================  =========
+clk          port ``clk``         831.6 ps            func
+axi_clk      port ``s_axi_aclk``  1,663.2 ps          func
+scan_clk     both clock ports     10 ns               shift
+===========  ===================  ==================  =========
+
+The core period is 831.6 ps, because 30 x 40.08 MHz needs 831.67 ps and 832 ps
+would fall behind the crossing rate. ``axi_clk`` is divided from the core clock
+by the chip's clock controller and rises with every second ``clk`` edge. Both
+are defined on their ports and timed together. The core domain does not know
+which of its edges are ``axi_clk`` edges, so every transfer between the two
+domains uses a toggle request and a toggle acknowledge, with the data held
+until acknowledged.
+
+* Uncertainty is 25 ps for setup and 8 ps for hold, with a 5% derate early and
+  late on cells and nets.
+* The ``axi_clk`` tree gets a root delay that brings its mean register arrival
+  to the core tree's, so that the AXI-domain flops meet hold against the core
+  without a delay chain on every bit.
+* The resets are asserted asynchronously at the ports and released through a
+  two-flop synchronizer in each domain, with a ``test_mode`` bypass. The top
+  registers the synchronized core reset once per tile.
+* Every functional flop has a synchronous reset or none, because the kit's
+  scan flops have no asynchronous reset. A flop with a reset is on an ungated
+  clock or behind a gate whose enable includes the reset.
+
+Modes
+~~~~~
+
+In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and
+in ``shift`` both are held at 1. The flow's own constraints leave them free,
+so that shift paths get hold repair during the flow.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a rectangle of 1.6:1 with the long side east-west, along the
+readout bus. Its core is sized for 52% starting utilization of the
+synthesized cell area with scan flops. The first synthesis at 16 slots gives
+the area in the run records, and the outline follows from it:
+
+* core area = cell area / 0.52,
+* width = sqrt(1.6 x core area), height = width / 1.6.
+
+Inside the tile the object registers sit along the north edge, the condition
+engine in the middle, the configuration banks on both flanks around the slot
+read mux, and the readout band along the south edge with its register stage at
+mid-width.
+
+=====  =====================================================  ======
+edge   ports                                                  pins
+=====  =====================================================  ======
+north  clk, rst_n, obj_*, cfg_*, alg_*, scan_*, test_mode     360
+west   ro_in[191:0]                                           192
+east   ro_out[191:0]                                          192
+=====  =====================================================  ======
+
+The 360 north pins are placed on M5 (48 nm pitch) over a 112 um edge, about
+300 nm a pin. The readout pins are on M4 (48 nm pitch) at the same heights on
+both edges, so that neighbouring tiles join with straight wires across the
+channel. Tile signals use M1 to M6.
+
+Top
+~~~
+
+The die holds two rows of four tiles in R0 with channels of at most 12 um, a
+north strip for the top's logic, a west strip for the object input and the
+readout input stage, and an east strip for the readout output stage.
+
+* width = west strip + 4 tile widths + 3 channels + east strip,
+* height = north strip + 2 tile heights + 1 channel + a south margin for the
+  test pins.
+
+=====  ==================================================  ======
+edge   ports                                               pins
+=====  ==================================================  ======
+north  clk, rst_n, dec_*, s_axi_*                          184
+west   obj_* (upper half), ro_in[383:0] (each row's band)  643
+east   ro_out[383:0] (each row's band)                     384
+south  scan_en, test_mode, scan_in[35:0], scan_out[35:0]   74
+=====  ==================================================  ======
+
+The north strip holds the AXI slave and the configuration bus, the object
+broadcast registers, the prescalers and the final-OR, beside the north pins.
+Row 1 is reached by M7 over row 0 and the central channel. Channels carry
+routing and top-level buffers only. The top's signals use up to M7.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's ports are driven by the top's registers in the north strip and
+captured by them, up to about 450 um away for the far corner of a row-1 tile.
+The tile's func budgets follow from that distance and are given in the tile's
+sign-off configuration and its constraints.
+
+Power
+-----
+
+Each rail must stay within 3% static drop in every tile at 1.25 times the
+stress-stream power. Drop scales with current, so sign-off runs at
+stress-stream power against 2.4%, shared as 0.4% inside the tile (from its
+supply pins) and 2.0% in the top (from the bumps to the tile pins and to the
+top's cells). A project script also draws the 1.25x maps.
+
+* Tile grid: M1 and M2 rails, M5 vertical and M6 horizontal straps, at a pitch
+  that leaves the low layers to the congested logic.
+* Top grid: M7 vertical straps across the die, M8 horizontal and M9 vertical
+  straps of at least 1.6 um under the C4 bumps, which sit on a 50 um array,
+  alternating VDD and VSS. Each bump feeds the M9 straps over its pad
+  footprint, and those points are the supply sources at sign-off.
+* The current enters a tile's M6 straps only where the top's M7 straps cross
+  them. The M7 strap positions over a tile are therefore fixed in the tile's
+  own coordinates, and the tile's supply pins and its analysis sources are the
+  M6/M7 crossings, not whole M6 straps. The drop along M6 between crossings is
+  then inside the tile's share.
+
+Our estimate of stress-stream power at the typical corner is about 60 mW (45
+to 90 mW), about 0.9 W/mm2 over the tiles, with each rail's bumps one per
+5,000 um2.
+
+Test
+----
+
+Full scan with the kit's SDFHx flops, which have only an inverted output, so
+chains invert. Each tile has four chains and the top four more, 36 in all,
+stitched by location after the first global placement. The top's AXI-domain
+flops form a chain of their own, and the reset synchronizers stay off the
+chains. Clock gates are the kit's ICG cells behind ``gtl_clock_gate``, with
+their test enable on ``scan_en``: one per configuration bank and per
+algorithm-network bank, one per object word, one for the engine pipeline while
+idle, and the prescale factor banks in the top.
