@@ -1,0 +1,2 @@
+source flow/tile/setup.tcl
+source flow/report.tcl

@@ -1,0 +1,32 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails and M5/M6 straps as in the tile feed the top's own cells. M7 runs across
+# the die at a pitch that divides the column step, so that it crosses every
+# tile's M6 pins at the same places in the tile's own coordinates. M8 and M9
+# lie under the bump array.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $upper_spacing -pitch $bump_pitch -offset [expr {$bump_pitch / 2}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $upper_spacing -pitch $bump_pitch -offset [expr {$bump_pitch / 2}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The kit's via arrays between M6 and M7 and between M8 and M9 break the cut
+# spacing rules, so their cut pitch is widened.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells gtl_tile -halo $tile_halo
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+pdngen

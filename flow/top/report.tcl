@@ -1,0 +1,2 @@
+source flow/top/setup.tcl
+source flow/report.tcl
