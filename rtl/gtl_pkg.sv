@@ -2,7 +2,7 @@
 package gtl_pkg;
 
   // SIZES
-  localparam int SLOTS = 16;                        // condition slots per tile, 12 to 20
+  localparam int SLOTS = 15;                        // condition slots per tile, 12 to 20
   /* verilator lint_off UNUSEDPARAM */
   localparam int TILES = 8;                         // read by the top only
   /* verilator lint_on UNUSEDPARAM */
