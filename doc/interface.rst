@@ -32,8 +32,8 @@ requirement.
 Conditions
 ----------
 
-Each tile holds ``SLOTS`` condition slots (``gtl_pkg::SLOTS``, 16 unless the
-package says otherwise, 12 to 20 accepted). A slot holds a control word, the
+Each tile holds ``SLOTS`` condition slots (``gtl_pkg::SLOTS``, 15 in this
+design, 12 to 20 accepted). A slot holds a control word, the
 pair cuts and three object requirements.
 
 Object requirement ``r`` (0 to 2) matches candidate ``c`` when all of these
@@ -105,7 +105,7 @@ word (``obj_valid`` 1, ``obj_type`` 0) when no start has been accepted since
 reset or the previous accepted start was at least 30 cycles earlier. The
 cycle after a start expects the jet word and the cycle after that the muon
 word. Each accepted start gives exactly one ``dec_valid`` pulse, ``11 + SLOTS``
-cycles after the electron/photon word was at the top's ports (27 cycles at 16
+cycles after the electron/photon word was at the top's ports (26 cycles at 15
 slots).
 
 A crossing is decided as follows:
@@ -173,14 +173,15 @@ a register.
 * When a write and a read are both waiting in the same AXI cycle, the kind not
   served last goes first (after reset, the write).
 * Address bits 1:0 are ignored. Byte strobes are honoured on every register.
-* A mapped access goes to the core domain. ``BVALID`` or ``RVALID`` rises 3 AXI
-  cycles after the handshake, and a write's response is sent only after it has
-  landed in its register, so writes take effect in order.
-* An unmapped access is answered with SLVERR (read data 0) 1 AXI cycle after
-  the handshake, without reaching the core domain. A write to it changes
-  nothing.
-* ``BVALID`` and ``RVALID`` stay high until ``BREADY`` or ``RREADY``. The next
-  transfer can be accepted in the AXI cycle after the response handshake.
+* A mapped access goes to the core domain. With the handshake in AXI cycle
+  ``h``, ``BVALID`` or ``RVALID`` is high from cycle ``h + 3``. A write's
+  response is sent only after it has landed in its register, so writes take
+  effect in order.
+* An unmapped access is answered with SLVERR (read data 0) from cycle
+  ``h + 1``, without reaching the core domain. A write to it changes nothing.
+* ``BVALID`` and ``RVALID`` stay high until ``BREADY`` or ``RREADY``. A
+  transfer whose valids are already high in the cycle of the response
+  handshake has its own handshake in the next AXI cycle.
 
 Address map
 ~~~~~~~~~~~
@@ -201,7 +202,16 @@ address                          access       register
 ===============================  ===========  ======================================================
 
 Writes to ``INFO`` are ignored with OKAY. A write with any strobe set clears a
-counter. Counters are reset by ``rst_n``. Bits not listed read as 0.
+counter, and a write with no strobe set changes nothing. Counters are reset by
+``rst_n``. Bits not listed read as 0.
+
+* A top register write lands at the ``clk`` edge that ends AXI cycle ``h``, and
+  a tile write one ``clk`` cycle later.
+* An event that lands in the same cycle as a counter clear is counted, so the
+  counter reads 1.
+* ``INCOMPLETE`` counts a crossing once, even with both words missing.
+* A factor write that lands in the cycle in which a fire is prescaled leaves
+  that fire to the old factor and count, and the count ends at 0.
 
 Slot words
 ~~~~~~~~~~
@@ -218,9 +228,10 @@ word    bits
 Term words: word 0 bit 0 ``enable``, word 1 the ``require`` mask, word 2 the
 ``veto`` mask (bit ``k`` is condition ``k``).
 
-Configuration is held in flops with no reset. Writes that land while the slot
-or term is in use by a crossing apply to that crossing or the next; which one
-is not specified.
+Configuration is held in flops with no reset. A write that lands from the
+cycle of a crossing's electron/photon word at the tile's ports to the cycle
+before its ``alg_valid`` applies to that crossing or the next, and which one is
+not specified. Earlier writes apply to it and later ones do not.
 
 Tile ports
 ----------
@@ -252,10 +263,16 @@ scan_out[3:0]      out    scan chain outputs
 The tile takes the words of a crossing in three consecutive cycles, as the
 top's link checker delivers them, and relies on starts at least 30 cycles
 apart. With the muon word at its ports in cycle 0, ``alg_valid`` is 1 in cycle
-``4 + SLOTS`` (20 at 16 slots). A configuration access at the ports in cycle
+``4 + SLOTS`` (19 at 15 slots). A configuration access at the ports in cycle
 ``n`` lands in its register at the end of cycle ``n + 1``, and a read gives its
-data on ``cfg_rdata`` in cycle ``n + 2``. Unmapped tile addresses read 0 and
-ignore writes.
+data on ``cfg_rdata`` in cycle ``n + 2``. Accesses may come in every cycle.
+Unmapped tile addresses read 0 and ignore writes, and a write with no strobe
+set changes nothing.
+
+The tile's ``rst_n`` is driven by a register in the top and is low for at least
+4 cycles. It cancels a crossing whose ``alg_valid`` would come after the first
+cycle of ``rst_n`` low. ``alg_bits`` and ``cfg_rdata`` have no reset and keep
+their values through it.
 
 Top ports
 ---------
@@ -312,9 +329,16 @@ domain see the reset on at least one of its own edges.
 * While the core domain is in reset the slave holds ``AWREADY``, ``WREADY`` and
   ``ARREADY`` low. A transfer accepted before the slave saw the core reset is
   completed with SLVERR (read data 0). Such a write may or may not have landed.
-* While the AXI domain is in reset every AXI output is 0. A core access in
-  flight finishes in the core, and its response is dropped.
+* While the AXI domain is in reset every AXI output is 0, from the first AXI
+  edge after ``s_axi_aresetn`` falls. A core access in flight finishes in the
+  core, and its response is dropped. A write that had both valids seen before
+  the reset may land although its handshake never happened.
+* A transfer that has its handshake after the slave has seen the core reset is
+  answered with SLVERR in the next AXI cycle.
 * The configuration, the prescale factors and the readout path keep their
   contents through both resets.
 * After the core reset the first accepted electron/photon word starts a
-  crossing. A crossing cut by the reset gives no ``dec_valid``.
+  crossing, even less than 30 cycles after a start made before the reset.
+  Words in the first 8 cycles after ``rst_n`` rises may be ignored, and later
+  words are handled normally. A crossing cut by the reset gives no
+  ``dec_valid``. Each tile leaves reset one cycle after the top's own logic.

@@ -1,0 +1,2 @@
+include = "signoff/gtl_top.limits.toml"
+design = "designs/gtl_top.json"

@@ -1,0 +1,1154 @@
+#!/usr/bin/env python3
+import argparse
+import dataclasses
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import gtl_model  # noqa: E402
+import gtl_top_model as top  # noqa: E402
+from gtl_model import encode_candidate, pack_candidates, pack_slot, pack_term  # noqa: E402
+from gtl_top_model import OKAY, SLVERR  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+SPACING = top.SPACING
+
+# RECORDS
+KIND_HEADER, KIND_OBJECT, KIND_RESET, KIND_AXI, KIND_DECISION, KIND_MARK, KIND_END = range(1, 8)
+EXPECT_EXACT, EXPECT_EITHER, EXPECT_RANGE, EXPECT_ANY, EXPECT_STARTS, EXPECT_MASKED = range(6)
+RESET_CORE, RESET_AXI = 1, 2
+MARK_STREAM_START, MARK_STREAM_END = 1, 2
+FLAG_TOGETHER, FLAG_ON_TIME = 1, 2
+RECORD_BITS = 320
+MOST_RECORDS = 1 << 14                 # the bench's vector depth
+
+# TIMING, in clk cycles
+ACCEPT = 4                             # valids driven to handshake
+RESPONSE = {True: 6, False: 2}         # handshake to the first response cycle, mapped or not
+ACCEPT_SLACK = 24                      # assumed bound on acceptance near a reset
+RESET_SLACK = 48                       # assumed bound on completing a transfer cut by a core reset
+SETTLE = 8                             # words this soon after a core reset release may or may not count
+CUT_GRACE = 2                          # decisions due this soon after a core reset assertion may still come
+START_ZONE = (3, 3)                    # cycles around a start or a decision where a run change is ambiguous
+DECISION_ZONE = (3, 1)
+MIN_CORE_RESET = 4
+MIN_AXI_RESET = 4
+
+
+def even_up(cycle):
+    return cycle + (cycle & 1)
+
+
+def write_windows(launch, count):
+    """Landing windows of back-to-back mapped writes launched from this cycle."""
+    step = ACCEPT + RESPONSE[True]
+    return [(launch + step * index + ACCEPT - 1, launch + step * (index + 1) + 1) for index in range(count)]
+
+
+def run_outcome(start, decision, transitions):
+    """Whether run certainly holds (True) or certainly drops (False) over a crossing's flight; None when open.
+
+    transitions are (first, last, level) windows in which run takes its new level at an unknown cycle. The
+    core samples run at cycles of its own near the ports' cycles, so the flight is taken wide for a pass and
+    narrow for a drop.
+    """
+    outer = (start - START_ZONE[0], decision + DECISION_ZONE[1])
+    inner = (start + START_ZONE[1], decision - DECISION_ZONE[0])
+    segments, level, cursor = [], 0, -10**9
+    for first, last, new in sorted(transitions):
+        segments.append((cursor, first - 1, level))
+        level, cursor = new, last + 1
+    segments.append((cursor, 10**9, level))
+    if any(low <= outer[0] and outer[1] <= high and value == 1 for low, high, value in segments):
+        return True
+    if any(value == 0 and low <= inner[1] and high >= inner[0] for low, high, value in segments):
+        return False
+    return None
+
+
+def field(value, low, width):
+    assert 0 <= value < 1 << width, (value, low, width)
+    return value << low
+
+
+def random_candidate(rng, et_max=1023):
+    return encode_candidate(et=rng.randint(1, et_max), eta=rng.randint(-128, 127), phi=rng.randint(0, 143),
+                            charge_valid=rng.randint(0, 1), sign=rng.randint(0, 1),
+                            quality=rng.randint(0, 3), isolation=rng.randint(0, 3))
+
+
+def random_word(rng, empty_share=0.0):
+    return pack_candidates([0 if rng.random() < empty_share else random_candidate(rng) for _ in range(8)])
+
+
+def random_objects(rng, empty_share=0.0):
+    return [random_word(rng, empty_share) for _ in range(3)]
+
+
+@dataclasses.dataclass
+class Command:
+    number: int
+    write: bool
+    address: int
+    data: int = 0
+    strobe: int = 0xF
+    aw_delay: int = 0
+    w_delay: int = 0
+    ready_delay: int = 0
+    together: bool = False
+    launch: int = 0
+    handshake: tuple = (0, 0)
+    response: tuple = (0, 0)
+    on_time: bool = True
+    core_touched: bool = False
+    axi_abandoned: bool = False
+    abandoned_at: int = 0
+    resp: int = OKAY
+    mode: int = EXPECT_EXACT
+    a: int = 0
+    b: int = 0
+
+    @property
+    def window(self):
+        """Cycles in which the access may take effect in the core."""
+        return self.handshake[0] - 1, self.response[1] + 1
+
+    @property
+    def landing(self):
+        return min(self.handshake[0] + 3, self.response[0] - 1)
+
+
+class Case:
+    """One bench run: stimulus planned cycle by cycle on the interface's timing, expectations from the model."""
+
+    def __init__(self, name, slots, seed, readout_toggle=False, idle_zero=False):
+        self.name = name
+        self.slots = slots
+        self.rng = random.Random(seed)
+        self.latency = top.decision_latency(slots)
+        self.readout_toggle = readout_toggle
+        self.idle_zero = idle_zero
+        self.words = {}
+        self.starts = []
+        self.commands = []
+        self.resets = []
+        self.core_windows = []
+        self.axi_windows = []
+        self.marks = []
+        self.cursor = 0
+        self.master_free = 0
+        self.last_served_write = False
+        self.notes = []
+        self.run_plan = []
+        self.run_level = 0
+
+    # OBJECTS
+    def word(self, cycle, valid, obj_type, data):
+        if cycle in self.words:
+            raise ValueError(f"{self.name}: two words in cycle {cycle}")
+        self.words[cycle] = (valid, obj_type, data)
+        if valid and obj_type == 0:
+            self.starts.append(cycle)
+
+    def crossing(self, cycle, words=None, jet=True, muon=True, jet_type=1, muon_type=2):
+        words = words or random_objects(self.rng)
+        self.word(cycle, 1, 0, words[0])
+        if jet:
+            self.word(cycle + 1, 1, jet_type, words[1])
+        if muon:
+            self.word(cycle + 2, 1, muon_type, words[2])
+        return cycle
+
+    def stream(self, first, count, maker=None):
+        for index in range(count):
+            self.crossing(first + SPACING * index, maker(index) if maker else None)
+        return [first + SPACING * index for index in range(count)]
+
+    def mark(self, cycle, what):
+        self.marks.append((cycle, what))
+
+    # RESETS
+    def core_reset(self, at, length=MIN_CORE_RESET, mid=False):
+        assert length >= MIN_CORE_RESET
+        release = at + length
+        self.resets += [(at, RESET_CORE, 0, mid), (release, RESET_CORE, 1, False)]
+        self.core_windows.append((at, release))
+        if self.run_level:
+            self.run_plan.append((at + CUT_GRACE, at + CUT_GRACE, 0))
+            self.run_level = 0
+        for command in self.commands:
+            if command.response[1] >= at - 2 and command.launch <= release:
+                command.core_touched = True
+                self.master_free = max(self.master_free, even_up(release + RESET_SLACK))
+        return release
+
+    def axi_reset(self, at, length=MIN_AXI_RESET, mid=False):
+        assert length >= MIN_AXI_RESET
+        release = at + length
+        self.resets += [(at, RESET_AXI, 0, mid), (release, RESET_AXI, 1, False)]
+        self.axi_windows.append((at, release))
+        for command in self.commands:
+            if command.response[1] > at and (command.launch < at or mid and command.launch == at):
+                command.axi_abandoned = True
+                command.abandoned_at = at
+        self.master_free = max(self.master_free, even_up(release))
+        self.last_served_write = False
+        return release
+
+    def both_resets(self, at, mid=False):
+        self.core_reset(at, MIN_CORE_RESET, mid)
+        return self.axi_reset(at, MIN_AXI_RESET, mid)
+
+    # AXI
+    def _near_reset(self, start, end):
+        windows = self.core_windows + self.axi_windows
+        return any(start <= release + 16 and end >= assert_at - 8 for assert_at, release in windows)
+
+    def _plan(self, command, launch):
+        for assert_at, release in self.axi_windows:
+            if assert_at <= launch < release:
+                launch = even_up(release)
+        command.launch = launch
+        valid = launch + 2 * (max(command.aw_delay, command.w_delay) if command.write else command.aw_delay)
+        loose = self._near_reset(launch, valid + ACCEPT)
+        mapped = top.mapped(command.address, self.slots)
+        command.resp = OKAY if mapped else SLVERR
+        handshake = valid + ACCEPT
+        latest = handshake + (ACCEPT_SLACK if loose else 0)
+        for assert_at, release in self.core_windows:
+            if assert_at <= latest and release >= valid:
+                latest = max(latest, release + ACCEPT_SLACK)
+        command.handshake = (handshake, latest)
+        return mapped
+
+    def _finish_plan(self, command, mapped):
+        extra = 2 * (command.ready_delay + 1) if command.ready_delay else 0
+        first = [cycle + RESPONSE[mapped] for cycle in command.handshake]
+        command.response = (first[0] + extra, first[1] + extra)
+        self.master_free = max(self.master_free, command.response[1])
+
+    def _command(self, write, address, data, strobe, at, **options):
+        command = Command(len(self.commands), write, address & 0xFFFF, data & 0xFFFFFFFF, strobe, **options)
+        launch = even_up(max(self.cursor if at is None else at, self.master_free))
+        mapped = self._plan(command, launch)
+        self._finish_plan(command, mapped)
+        self.commands.append(command)
+        self.last_served_write = write
+        self.cursor = command.launch
+        return command
+
+    def write(self, address, data, strobe=0xF, at=None, **options):
+        return self._command(True, address, data, strobe, at, **options)
+
+    def read(self, address, at=None, **options):
+        return self._command(False, address, 0, 0, at, **options)
+
+    def together(self, first, second, at=None):
+        """Two transfers of different kinds whose valids rise in the same cycle."""
+        assert first["write"] != second["write"]
+        launch = even_up(max(self.cursor if at is None else at, self.master_free))
+        commands, mapped = [], {}
+        for options in (first, second):
+            options = dict(options)
+            command = Command(len(self.commands) + len(commands), options.pop("write"), options.pop("address") & 0xFFFF,
+                              options.pop("data", 0) & 0xFFFFFFFF, options.pop("strobe", 0xF), **options)
+            mapped[command.number] = self._plan(command, launch)
+            commands.append(command)
+        commands[1].together = True
+        if commands[0].handshake[0] != commands[1].handshake[0]:
+            winner, loser = sorted(commands, key=lambda command: command.handshake[0])
+        else:
+            winner, loser = sorted(commands, key=lambda command: command.write == self.last_served_write)
+        self._finish_plan(winner, mapped[winner.number])
+        loser_low = max(loser.handshake[0], winner.response[0] + 2)
+        loser.handshake = (loser_low, max(loser_low, winner.response[1] + 4))
+        self._finish_plan(loser, mapped[loser.number])
+        self.commands += commands
+        self.last_served_write = loser.write
+        self.cursor = launch
+        return winner, loser
+
+    def wait_idle(self, extra=0):
+        self.cursor = max(self.cursor, self.master_free) + extra
+
+    def zones(self):
+        zones = []
+        for start in self.starts:
+            zones.append((start - START_ZONE[0], start + START_ZONE[1]))
+            zones.append((start + self.latency - DECISION_ZONE[0], start + self.latency + DECISION_ZONE[1]))
+        return zones
+
+    def place(self, lengths, earliest=None):
+        """Earliest even launch cycle from which back-to-back mapped writes land clear of every start and decision."""
+        launch = even_up(max(self.cursor if earliest is None else earliest, self.master_free))
+        zones = self.zones()
+        while True:
+            windows = write_windows(launch, lengths)
+            low, high = windows[0][0], windows[-1][1]
+            if not any(low <= zone_high and high >= zone_low for zone_low, zone_high in zones):
+                return launch
+            launch += 2
+
+    def place_run(self, values, earliest=None, one_flight=False):
+        """Earliest even launch cycle for back-to-back run writes that leave no crossing's outcome open.
+
+        With one_flight, every write lands inside the flight of one crossing.
+        """
+        launch = even_up(max(self.cursor if earliest is None else earliest, self.master_free))
+        while True:
+            if one_flight and launch > max(self.starts):
+                raise ValueError(f"{self.name}: no flight left for {len(values)} run writes")
+            windows = write_windows(launch, len(values))
+            if one_flight and not any(start - START_ZONE[0] <= windows[0][0]
+                                      and windows[-1][1] <= start + self.latency - DECISION_ZONE[0]
+                                      for start in self.starts):
+                launch += 2
+                continue
+            transitions, level = list(self.run_plan), self.run_level
+            for window, value in zip(windows, values):
+                if value != level:
+                    transitions.append((*window, value))
+                    level = value
+            low = launch - self.latency - 8
+            if all(run_outcome(start, start + self.latency, transitions) is not None
+                   for start in self.starts if start >= low):
+                return launch
+            launch += 2
+
+    def run_writes(self, values, earliest=None, one_flight=False):
+        commands = []
+        for index, value in enumerate(values):
+            at = self.place_run(values, earliest, one_flight) if index == 0 else None
+            commands.append(self.write(top.CONTROL, value, at=at))
+            if value != self.run_level:
+                self.run_plan.append((*commands[-1].window, value))
+                self.run_level = value
+        return commands
+
+    def set_run(self, value, earliest=None):
+        return self.run_writes([value], earliest)[0]
+
+    # EXPECTATIONS
+    def finish(self, tail=60):
+        model = top.GtlTop(self.slots)
+        ends = [command.response[1] for command in self.commands] + [cycle for cycle, *_ in self.resets]
+        ends += [cycle + self.latency for cycle in self.words] + [cycle for cycle, _ in self.marks]
+        end = max(ends) + tail
+
+        landings, snapshots = {}, {}
+        for command in self.commands:
+            # The slave may pass a write on once it has seen both valids, ahead of the handshake.
+            if command.axi_abandoned and command.abandoned_at < command.handshake[0] - ACCEPT + 2:
+                continue
+            landings.setdefault(command.landing, []).append(command)
+            target = top.decode(command.address, self.slots)
+            if not command.write and target is not None and target[0] == "register" and target[1] in top.COUNTERS:
+                snapshots.setdefault(command.handshake[0] - 6, []).append((command, 0))
+                snapshots.setdefault(command.response[1] + 1, []).append((command, 1))
+
+        in_reset, cut, settle, reset_due = set(), set(), set(), {}
+        for assert_at, release in self.core_windows:
+            assert release - assert_at > CUT_GRACE + 1
+            in_reset.update(range(assert_at, release))
+            cut.update(range(assert_at, assert_at + CUT_GRACE + 1))
+            settle.update(range(release, release + SETTLE))
+            reset_due[assert_at + CUT_GRACE + 1] = release
+
+        clears = {name: [0] for name in top.WIDTHS}
+        uncertain_registers, uncertain_algorithms = {}, set()
+        known = {}                     # configuration has no reset: bytes written so far
+        config_windows, prescale_windows = [], []
+        decisions = []
+        counter_values = {}
+        transitions = []
+
+        def merged_run(run, command):
+            return top.merge(run, command.data, command.strobe) & 1
+
+        def check_configured(cycle):
+            for algorithm in range(top.ALGORITHMS):
+                if model.factors[algorithm] == 0 and algorithm not in uncertain_algorithms:
+                    continue
+                if algorithm in uncertain_algorithms:
+                    raise ValueError(f"{self.name}: cycle {cycle}: algorithm {algorithm} may fire with an open factor")
+                tile, bit = divmod(algorithm, 8)
+                for term in range(4 * bit, 4 * bit + 4):
+                    need = [top.term_address(tile, term, 0)]
+                    if model.tiles[tile].term_words[term][0] & 1:
+                        need += [top.term_address(tile, term, 1), top.term_address(tile, term, 2)]
+                        words = model.tiles[tile].term_words[term]
+                        for slot in range(self.slots):
+                            if (words[1] | words[2]) >> slot & 1:
+                                need.append(top.slot_address(tile, slot, 0))
+                                if model.tiles[tile].slot_words[slot][0] & 1:
+                                    need += [top.slot_address(tile, slot, word) for word in range(1, 8)]
+                    missing = [hex(address) for address in need
+                               if known.get(address, 0) != 0xF or address in uncertain_registers]
+                    if missing:
+                        raise ValueError(f"{self.name}: cycle {cycle}: algorithm {algorithm} runs on unwritten "
+                                         f"configuration {missing[:4]}")
+
+        def land(command, cycle):
+            target = top.decode(command.address, self.slots)
+            touched = command.core_touched or command.axi_abandoned
+            if command.write:
+                if target is None:
+                    model.access(True, command.address, command.data, command.strobe)
+                    return
+                address = command.address & 0xFFFC
+                kind = target[0]
+                if kind == "register" and address == top.CONTROL:
+                    if command.axi_abandoned and not command.core_touched:
+                        old = model.run
+                        model.access(True, address, command.data, command.strobe)
+                        if model.run != old:
+                            raise ValueError(f"{self.name}: run write {command.number} is cut by an AXI reset")
+                        return
+                    if command.core_touched:
+                        if merged_run(model.run, command) != model.run:
+                            raise ValueError(f"{self.name}: run write {command.number} is cut by a core reset")
+                        return
+                    old = model.run
+                    model.access(True, address, command.data, command.strobe)
+                    if model.run != old:
+                        transitions.append((*command.window, model.run))
+                        if model.run:
+                            check_configured(cycle)
+                    return
+                if kind == "register" and address in top.COUNTERS:
+                    if touched and command.axi_abandoned and not command.core_touched:
+                        raise ValueError(f"{self.name}: counter clear {command.number} is cut by an AXI reset")
+                    if command.core_touched:
+                        return
+                    name = top.COUNTERS[address]
+                    low, high = command.handshake[0] - 6, command.response[1] + 2
+                    if command.strobe and (any(low <= word <= high for word in self.words)
+                                           or any(low - 2 <= start <= high for start in self.starts)):
+                        raise ValueError(f"{self.name}: counter clear {command.number} lands among words")
+                    if command.strobe:
+                        clears[name].append(cycle)
+                    model.access(True, address, command.data, command.strobe)
+                    return
+                if kind == "register":
+                    model.access(True, address, command.data, command.strobe)
+                    return
+                old = model.access(False, address)[1]
+                model.access(True, address, command.data, command.strobe)
+                new = model.access(False, address)[1]
+                if touched:
+                    if known.get(address, 0) == 0xF and address not in uncertain_registers:
+                        uncertain_registers[address] = (new, old)
+                    else:
+                        uncertain_registers.pop(address, None)
+                        known[address] = known.get(address, 0) & ~command.strobe
+                    if kind == "prescale":
+                        uncertain_algorithms.add(target[1])
+                else:
+                    if address in uncertain_registers:
+                        if command.strobe != 0xF:
+                            raise ValueError(f"{self.name}: partial write {command.number} to an open register")
+                        del uncertain_registers[address]
+                    known[address] = known.get(address, 0) | command.strobe
+                    if kind == "prescale":
+                        uncertain_algorithms.discard(target[1])
+                        prescale_windows.append(command.window)
+                        if model.run and model.factors[target[1]]:
+                            check_configured(cycle)
+                    else:
+                        config_windows.append((target[1], *command.window))
+                return
+
+            # reads
+            if target is None:
+                command.mode, command.a, command.b = EXPECT_EXACT, 0, 0
+                return
+            if touched:
+                command.mode = EXPECT_ANY
+                return
+            address = command.address & 0xFFFC
+            value = model.access(False, address)[1]
+            mask = top.byte_mask(known.get(address, 0) if target[0] in ("tile", "prescale") else 0xF)
+            if address in uncertain_registers:
+                command.mode, (command.a, command.b) = EXPECT_EITHER, uncertain_registers[address]
+            elif mask == 0xFFFFFFFF:
+                command.mode, command.a, command.b = EXPECT_EXACT, value, value
+            elif mask:
+                command.mode, command.a, command.b = EXPECT_MASKED, value & mask, mask
+            else:
+                command.mode = EXPECT_ANY
+
+        for cycle in range(end + 1):
+            if cycle in reset_due:
+                if model.run:
+                    # Decisions up to the assertion cycle still come, later ones are cut.
+                    transitions.append((cycle - 1, cycle - 1, 0))
+                model.reset_core()
+                uncertain_algorithms = {a for a in uncertain_algorithms if top.prescale_address(a) in uncertain_registers}
+                for name in clears:
+                    clears[name].append(reset_due[cycle])
+
+            for command in sorted(landings.get(cycle, []), key=lambda command: command.number):
+                land(command, cycle)
+            for command, side in snapshots.get(cycle, []):
+                if side == 0:
+                    counter_values[command.number] = [model.counter_range(top.COUNTERS[command.address & 0xFFFC])[0], None]
+
+            valid, obj_type, data = self.words.get(cycle, (0, 0, 0))
+            if cycle in in_reset:
+                valid = 0
+            decision = model.step(valid, obj_type, data, uncertain=cycle in settle)
+            if decision is not None:
+                maybe = decision.maybe or cycle in cut
+                if decision.passed and cycle not in cut:
+                    if decision.maybe:
+                        raise ValueError(f"{self.name}: crossing {decision.start} passes near a reset")
+                    if uncertain_algorithms:
+                        raise ValueError(f"{self.name}: crossing {decision.start} passes with open factors")
+                    live = {a // 8 for a in range(top.ALGORITHMS) if model.factors[a]}
+                    for tile, low, high in config_windows:
+                        if tile in live and low <= decision.cycle + 1 and high >= decision.start - 3:
+                            raise ValueError(f"{self.name}: crossing {decision.start} passes while the menu changes "
+                                             f"({low}..{high})")
+                    for low, high in prescale_windows:
+                        if low <= decision.cycle + 1 and high >= decision.cycle - 3:
+                            raise ValueError(f"{self.name}: decision {decision.cycle} meets a factor write ({low}..{high})")
+                decisions.append((decision, maybe))
+
+            for command, side in snapshots.get(cycle, []):
+                if side == 1:
+                    name = top.COUNTERS[command.address & 0xFFFC]
+                    counter_values[command.number][1] = model.counter_range(name)[1]
+
+        for decision, maybe in decisions:
+            if maybe or not decision.complete:
+                continue
+            outcome = run_outcome(decision.start, decision.cycle, transitions)
+            if outcome is None:
+                raise ValueError(f"{self.name}: the crossing started in cycle {decision.start} meets a run change")
+            if outcome != decision.passed:
+                raise ValueError(f"{self.name}: the crossing started in cycle {decision.start} disagrees with run")
+
+        for command in self.commands:
+            if command.number not in counter_values or command.mode == EXPECT_ANY:
+                continue
+            low, high = counter_values[command.number]
+            name = top.COUNTERS[command.address & 0xFFFC]
+            since = max(clear for clear in clears[name] if clear <= command.handshake[0] - 6)
+            quiet = not any(command.response[0] - self.latency - 2 <= start <= command.response[1] + 1
+                            for start in self.starts)
+            if name == "crossings" and low != high and quiet:
+                command.mode, command.a, command.b = EXPECT_STARTS, since, command.response[0] - self.latency
+            elif low == high:
+                command.mode, command.a, command.b = EXPECT_EXACT, low, low
+            else:
+                command.mode, command.a, command.b = EXPECT_RANGE, low, high
+        return self._records(decisions, end)
+
+    # OUTPUT
+    def _records(self, decisions, end):
+        records = []
+
+        def add(kind, cycle, *fields):
+            value = field(kind, 312, 8) | field(cycle, 280, 32)
+            for item in fields:
+                value |= item
+            records.append(value)
+
+        for cycle in sorted(self.words):
+            valid, obj_type, data = self.words[cycle]
+            add(KIND_OBJECT, cycle, field(obj_type, 278, 2), field(valid, 276, 1), field(data, 0, 256))
+        for cycle, signal, level, mid in sorted(self.resets):
+            add(KIND_RESET, cycle, field(signal, 272, 8), field(level, 264, 8), field(int(mid), 256, 8))
+        for command in self.commands:
+            flags = (FLAG_TOGETHER if command.together else 0) | (FLAG_ON_TIME if command.on_time else 0)
+            add(KIND_AXI, command.launch, field(int(command.write), 279, 1), field(flags, 272, 7),
+                field(command.address, 256, 16), field(command.data, 224, 32), field(command.strobe, 220, 4),
+                field(command.aw_delay, 212, 8), field(command.w_delay, 204, 8), field(command.ready_delay, 196, 8),
+                field(command.mode, 192, 4), field(command.resp, 190, 2), field(command.a & 0xFFFFFFFF, 128, 32),
+                field(command.b & 0xFFFFFFFF, 96, 32), field(command.number, 64, 32))
+        for decision, maybe in decisions:
+            add(KIND_DECISION, decision.start, field(int(maybe), 279, 1), field(decision.final_or, 278, 1),
+                field(decision.algo, 0, 64))
+        for cycle, what in sorted(self.marks):
+            add(KIND_MARK, cycle, field(what, 272, 8))
+        add(KIND_END, end)
+        header = (field(KIND_HEADER, 312, 8) | field(self.slots, 272, 8) | field(end, 240, 32)
+                  | field(len(records) + 1, 208, 32) | field(int(self.readout_toggle), 207, 1)
+                  | field(int(self.idle_zero), 206, 1))
+        self.decisions = decisions
+        if len(records) + 1 > MOST_RECORDS:
+            raise ValueError(f"{self.name}: {len(records) + 1} records, the bench holds {MOST_RECORDS}")
+        return [header] + records
+
+    def write_file(self, records, folder=CASES):
+        path = folder / f"top_{self.name}.hex"
+        lines = [f"// generated by tests/gen_top_cases.py ({self.name}, SLOTS {self.slots})"]
+        lines += [f"{record:0{RECORD_BITS // 4}x}" for record in records]
+        path.write_text("\n".join(lines) + "\n")
+        return path
+
+
+# MENUS
+def always_term():
+    return pack_term(enable=1, require=0, veto=0)
+
+
+def load_terms(case, tile, algorithm, terms):
+    """The four terms of one algorithm bit; missing terms are written disabled (word 0 only)."""
+    for index in range(4):
+        term = 4 * algorithm + index
+        if index < len(terms):
+            for word, value in enumerate(terms[index]):
+                case.write(top.term_address(tile, term, word), value)
+        else:
+            case.write(top.term_address(tile, term, 0), 0)
+
+
+def load_slot(case, tile, slot, words):
+    for word, value in enumerate(words):
+        case.write(top.slot_address(tile, slot, word), value)
+
+
+def load_factors(case, factors):
+    for algorithm in range(top.ALGORITHMS):
+        case.write(top.prescale_address(algorithm), factors.get(algorithm, 0))
+
+
+def small_menu(case, factors):
+    """Tile 0 only: slot 0 one jet, slot 1 one muon, slot 2 two e/gamma of opposite sign."""
+    load_slot(case, 0, 0, pack_slot(type=1, count=1, req=[{"et_min": 1}]))
+    load_slot(case, 0, 1, pack_slot(type=2, count=1, req=[{"et_min": 5, "eta_min": -60, "eta_max": 60}]))
+    load_slot(case, 0, 2, pack_slot(type=0, count=2, corr=2, deta_max=200, dphi_min=10, dphi_max=72,
+                                    req=[{"et_min": 100}, {"et_min": 50}]))
+    load_terms(case, 0, 0, [always_term()])
+    load_terms(case, 0, 1, [pack_term(enable=1, require=0, veto=1)])
+    load_terms(case, 0, 2, [pack_term(enable=1, require=0b010), pack_term(enable=1, require=0b100, veto=0b010)])
+    load_terms(case, 0, 3, [always_term()])
+    load_factors(case, factors)
+
+
+def random_requirement(rng):
+    eta_low = rng.randint(-128, 40)
+    phi_low = rng.randint(0, 143)
+    return {"et_min": rng.randint(20, 300), "charge_req": rng.choice([0, 0, 0, 0, 1, 2, 3]),
+            "lut": rng.getrandbits(16) | rng.getrandbits(16) | rng.getrandbits(16),
+            "eta_min": eta_low, "eta_max": min(127, eta_low + rng.randint(80, 255)),
+            "phi_lo": phi_low, "phi_hi": (phi_low + rng.randint(70, 143)) % 144}
+
+
+def random_three_object_slot(rng):
+    return pack_slot(type=rng.randint(0, 2), count=3, corr=rng.choice([0, 0, 1, 2, 3]),
+                     deta_min=rng.randint(0, 10), deta_max=rng.randint(120, 255),
+                     dphi_min=rng.randint(0, 8), dphi_max=rng.randint(40, 72),
+                     req=[random_requirement(rng) for _ in range(3)])
+
+
+def random_terms(rng, slots):
+    terms = []
+    for _ in range(4):
+        require = 0
+        for _ in range(rng.randint(1, 2)):
+            require |= 1 << rng.randrange(slots)
+        veto = (1 << rng.randrange(slots)) & ~require if rng.random() < 0.3 else 0
+        terms.append(pack_term(enable=int(rng.random() < 0.8), require=require, veto=veto))
+    terms[0][0] = 1
+    return terms
+
+
+# CASES
+def start_case(case, release=10, stream_from=40, crossings=0, maker=None):
+    case.core_reset(0, release)
+    case.axi_reset(0, release)
+    case.cursor = release
+    if crossings:
+        case.stream(stream_from, crossings, maker)
+
+
+def workload(slots, seed, crossings=1000):
+    case = Case("workload", slots, seed, readout_toggle=True, idle_zero=True)
+    rng = case.rng
+    menus = [([random_three_object_slot(rng) for _ in range(slots)], [random_terms(rng, slots) for _ in range(8)])
+             for _ in range(top.TILES)]
+    load_cycles = (top.TILES * (slots * 8 + 96) + top.ALGORITHMS + 8) * 10
+    first = 41
+    start_case(case)
+    starts = case.stream(first, (load_cycles + 200) // SPACING + crossings + 3, lambda index: random_objects(rng))
+
+    case.read(top.INFO)
+    for tile, (slot_words, terms) in enumerate(menus):
+        for slot, words in enumerate(slot_words):
+            load_slot(case, tile, slot, words)
+        for algorithm, algorithm_terms in enumerate(terms):
+            for index, words in enumerate(algorithm_terms):
+                for word, value in enumerate(words):
+                    case.write(top.term_address(tile, 4 * algorithm + index, word), value)
+    load_factors(case, {algorithm: rng.randint(1, 3) for algorithm in range(top.ALGORITHMS)})
+    run = case.set_run(1)
+
+    measured = [start for start in starts if start > run.response[1] + 3][:crossings + 1]
+    assert len(measured) == crossings + 1, "stream too short"
+    case.mark(measured[0] + case.latency, MARK_STREAM_START)
+    case.mark(measured[-1] + case.latency, MARK_STREAM_END)
+    case.cursor = measured[-1] + case.latency + 40
+    for address in (top.CROSSINGS, top.INCOMPLETE, top.DROPPED, top.CONTROL,
+                    top.slot_address(7, slots - 1, 7), top.term_address(7, 31, 2), top.prescale_address(63)):
+        case.read(address)
+    return case
+
+
+def link_errors(slots, seed):
+    case = Case("link_errors", slots, seed)
+    rng = case.rng
+    start_case(case)
+    case.cursor = 20
+    small_menu(case, {0: 1, 1: 1, 2: 1, 3: 2})
+    case.wait_idle(10)
+    cycle = case.cursor + 7
+    case.stream(cycle, 2)
+    cycle += 2 * SPACING
+    run = case.set_run(1)
+    cycle = max(cycle, run.response[1] + 10)
+
+    empty = [0, 0, 0]
+    far = [pack_candidates([encode_candidate(et=300, phi=phi) for phi in (144, 200, 255, 143, 0, 0, 0, 0)])] * 3
+    no_et = [pack_candidates([encode_candidate(et=0, eta=3, phi=20)] * 8)] * 3
+
+    def normal():
+        return random_objects(rng, empty_share=0.3)
+
+    plan = [
+        ("normal", {}), ("empty", {"words": empty}), ("far phi", {"words": far}), ("no ET", {"words": no_et}),
+        ("missing jet", {"jet": False}), ("normal", {}), ("missing muon", {"muon": False}),
+        ("missing both", {"jet": False, "muon": False}), ("normal", {}),
+        ("out of order", {"jet_type": 2, "muon_type": 1}), ("type 3 jet", {"jet_type": 3}),
+        ("type 3 muon", {"muon_type": 3}), ("egamma in jet cycle", {"jet_type": 0}),
+        ("empty missing jet", {"words": empty, "jet": False}), ("empty", {"words": empty}),
+        ("normal", {}), ("jet as muon", {"muon_type": 1}), ("normal", {}),
+    ]
+    for label, options in plan:
+        options = dict(options)
+        words = options.pop("words", None) or normal()
+        case.crossing(cycle, words, **options)
+        cycle += SPACING
+        if label == "normal":
+            case.word(cycle - 12, 1, 3, random_word(rng))
+            case.word(cycle - 8, 1, 1, random_word(rng))
+            case.word(cycle - 5, 1, 2, random_word(rng))
+    for early in (29, 10, 3):
+        case.crossing(cycle)
+        case.word(cycle + early, 1, 0, random_word(rng))
+        cycle += SPACING
+    case.crossing(cycle)
+    cycle += SPACING
+    case.crossing(cycle)
+    case.word(cycle + 15, 1, 3, 0)
+    cycle += SPACING
+    middle = cycle
+    case.stream(cycle, 6, lambda index: normal())
+    cycle += 6 * SPACING
+
+    case.cursor = middle
+    for address in (top.CROSSINGS, top.INCOMPLETE, top.DROPPED):
+        case.read(address)
+    case.cursor = cycle + case.latency + 10
+    for address in (top.CROSSINGS, top.INCOMPLETE, top.DROPPED):
+        case.read(address)
+    case.write(top.INCOMPLETE, 0xFFFFFFFF, strobe=0)
+    case.read(top.INCOMPLETE)
+    case.write(top.INCOMPLETE, 0, strobe=0b0100)
+    case.write(top.DROPPED, 0x12345678, strobe=0b0001)
+    case.write(top.CROSSINGS, 0, strobe=0b1000)
+    for address in (top.CROSSINGS, top.INCOMPLETE, top.DROPPED):
+        case.read(address)
+
+    cycle = case.master_free + 20
+    case.stream(cycle, 3, lambda index: normal())
+    case.crossing(cycle + 3 * SPACING, jet=False)
+    case.crossing(cycle + 4 * SPACING)
+    case.cursor = cycle + 5 * SPACING + case.latency
+    for address in (top.CROSSINGS, top.INCOMPLETE, top.DROPPED):
+        case.read(address)
+    return case
+
+
+def axi_corners(slots, seed):
+    case = Case("axi_corners", slots, seed)
+    rng = case.rng
+    start_case(case)
+    scratch = [top.slot_address(tile, slot, word) for tile in (0, 3, 7) for slot in (0, slots - 1) for word in (1, 5)]
+
+    case.read(top.INFO)
+    case.write(top.INFO, 0xFFFFFFFF)
+    case.read(top.INFO)
+    case.read(top.CONTROL)
+
+    # read and write together: after reset the write goes first, then the kind not served last
+    case.together({"write": True, "address": scratch[0], "data": 0x11111111}, {"write": False, "address": scratch[0]})
+    case.together({"write": False, "address": scratch[0]}, {"write": True, "address": scratch[1], "data": 0x22222222})
+    case.write(scratch[2], 0x33333333)
+    case.together({"write": True, "address": scratch[2], "data": 0x44444444}, {"write": False, "address": scratch[2]})
+    case.read(scratch[3])
+    case.together({"write": True, "address": scratch[3], "data": 0x55555555}, {"write": False, "address": scratch[1]})
+    case.together({"write": False, "address": 0x1000}, {"write": True, "address": 0x2000, "data": 1})
+    case.together({"write": True, "address": top.prescale_address(9), "data": 0xABCDEF},
+                  {"write": False, "address": top.prescale_address(9), "aw_delay": 2})
+
+    # half writes
+    case.write(scratch[4], 0x66666666, aw_delay=0, w_delay=12)
+    case.read(scratch[4])
+    case.write(scratch[5], 0x77777777, aw_delay=9, w_delay=0)
+    case.read(scratch[5])
+    case.write(scratch[6], 0x88888888, aw_delay=3, w_delay=5)
+    case.read(scratch[6], aw_delay=4)
+    case.together({"write": False, "address": scratch[6]},
+                  {"write": True, "address": scratch[7], "data": 0x99999999, "aw_delay": 1, "w_delay": 8})
+    case.read(scratch[7])
+
+    # unmapped
+    holes = [0x0014, 0x0018, 0x00FC, 0x0200, 0x0300, 0x0FFC, 0x1000, 0x2468, 0x7FFC,
+             top.slot_address(0, slots, 0), top.slot_address(5, 31, 4), top.slot_address(1, 0, 8),
+             top.slot_address(2, 3, 15), top.term_address(0, 0, 3), top.term_address(6, 31, 3),
+             0x8A00, 0x8BFC, 0x8FFC, 0xFA00, 0xFFFC]
+    for address in holes:
+        case.read(address)
+        case.read(address | 3)
+    aliases = [top.CONTROL, top.INFO, top.prescale_address(0), top.slot_address(0, 0, 0), top.slot_address(0, 0, 7),
+               top.term_address(0, 0, 0), top.term_address(0, 0, 2), top.slot_address(5, 0, 4),
+               top.term_address(6, 31, 2), top.slot_address(0, slots - 16, 0) if slots > 16 else top.slot_address(0, 0, 1)]
+    case.write(top.prescale_address(0), 0)
+    for address in aliases[3:]:
+        case.write(address, 0)
+    for address in holes:
+        case.write(address, 0xFFFFFFFF)
+    for address in aliases:
+        case.read(address)
+
+    # byte strobes
+    case.write(top.CONTROL, 0xFFFFFFFF, strobe=0b1110)
+    case.read(top.CONTROL)
+    case.write(top.CONTROL, 0, strobe=0b0001)
+    for strobe in (0b0001, 0b0010, 0b0100, 0b1000, 0b0110, 0b1001, 0b0000, 0b1111):
+        for address in (top.prescale_address(17), top.slot_address(1, 2, 3), top.slot_address(1, 2, 0),
+                        top.term_address(4, 12, 1)):
+            case.write(address, rng.getrandbits(32), strobe=strobe)
+            case.read(address)
+    for address in (top.slot_address(2, 1, word) for word in range(8)):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+    for word in range(3):
+        case.write(top.term_address(2, 5, word), 0xFFFFFFFF)
+        case.read(top.term_address(2, 5, word))
+    case.write(top.prescale_address(40) | 2, 0xFFFFFFFF)
+    case.read(top.prescale_address(40) | 1)
+
+    # back-pressure
+    case.write(scratch[8], 0x0BADF00D, ready_delay=5)
+    case.read(scratch[8], ready_delay=7)
+    case.write(0x3000, 0, ready_delay=3)
+    case.read(0x3000, ready_delay=4)
+    case.together({"write": True, "address": scratch[9], "data": 0xCAFE, "ready_delay": 6},
+                  {"write": False, "address": scratch[9], "ready_delay": 2})
+
+    # counters cleared by a write
+    case.wait_idle(4)
+    cycle = case.cursor + 5
+    case.crossing(cycle)
+    case.crossing(cycle + SPACING, jet=False)
+    case.word(cycle + SPACING + 10, 1, 3, 0)
+    case.word(cycle + SPACING + 12, 1, 1, 0)
+    case.cursor = cycle + 2 * SPACING + case.latency
+    for address in (top.CROSSINGS, top.INCOMPLETE, top.DROPPED):
+        case.read(address)
+    for address in (top.CROSSINGS, top.INCOMPLETE, top.DROPPED):
+        case.write(address, 0, strobe=0)
+        case.read(address)
+        case.write(address, 0)
+        case.read(address)
+
+    # random mix
+    addresses = scratch + holes[:6] + [top.CONTROL, top.INFO, top.CROSSINGS, top.prescale_address(30)]
+    for _ in range(60):
+        address = rng.choice(addresses)
+        if address == top.CONTROL:
+            case.read(address)
+        elif rng.random() < 0.5:
+            case.write(address, rng.getrandbits(32), strobe=rng.getrandbits(4), ready_delay=rng.choice([0, 0, 1, 3]))
+        else:
+            case.read(address, ready_delay=rng.choice([0, 0, 2]))
+    return case
+
+
+def prescale(slots, seed):
+    case = Case("prescale", slots, seed)
+    start_case(case)
+    for algorithm in range(8):
+        load_terms(case, 0, algorithm, [always_term()])
+    factors = {0: 0, 1: 1, 2: top.FACTOR_MASK, 3: 10, 4: 2, 5: 3, 6: 7, 7: 1}
+    load_factors(case, factors)
+    case.write(top.prescale_address(7), 0xAB000000, strobe=0b1000)
+    case.write(top.prescale_address(6), 0x00000007, strobe=0b0001)
+    for algorithm in range(8):
+        case.read(top.prescale_address(algorithm))
+    case.wait_idle(10)
+    first = case.cursor + 11
+    starts = case.stream(first, 44)
+    run = case.set_run(1)
+    fires = [start for start in starts if start > run.response[1] + 3]
+
+    def between(index):
+        decision = fires[index] + case.latency
+        return case.place(1, decision + 4)
+
+    case.write(top.prescale_address(3), 3, at=between(6))
+    case.write(top.prescale_address(5), 3, at=between(16))
+    case.write(top.prescale_address(4), 0x000002, strobe=0b0001, at=between(20))
+    case.cursor = starts[-1] + case.latency + 10
+    for algorithm in range(8):
+        case.read(top.prescale_address(algorithm))
+    return case
+
+
+def run_control(slots, seed):
+    case = Case("run_control", slots, seed)
+    rng = case.rng
+    start_case(case)
+    small_menu(case, {0: 1, 1: 1, 2: 1})
+    case.wait_idle(10)
+    first = case.cursor + 9
+    starts = case.stream(first, 40, lambda index: random_objects(rng, empty_share=0.4))
+    case.set_run(1)
+
+    # cleared and set again inside one flight
+    for target in (8, 14):
+        clear, again = case.run_writes([0, 1], starts[target] - case.latency, one_flight=True)
+        inside = [start for start in starts if start - START_ZONE[0] <= clear.window[0]
+                  and again.window[1] <= start + case.latency - DECISION_ZONE[0]]
+        case.notes.append(f"run cleared and set again inside the flight of the crossing at {inside}")
+
+    # menu change under traffic: clear run, write, set run
+    case.run_writes([0], starts[20])
+    load_slot(case, 0, 1, pack_slot(type=2, count=2, corr=0, deta_max=255, dphi_max=72,
+                                    req=[{"et_min": 30}, {"et_min": 10}]))
+    load_terms(case, 0, 2, [pack_term(enable=1, require=0b010), pack_term(enable=1, require=0b001, veto=0b100)])
+    case.write(top.prescale_address(2), 2)
+    case.set_run(1)
+    case.run_writes([0], starts[32])
+    load_slot(case, 0, 0, pack_slot(type=0, count=1, req=[{"et_min": 500}]))
+    case.set_run(1)
+    case.cursor = starts[-1] + case.latency + 10
+    case.read(top.CONTROL)
+    case.read(top.slot_address(0, 1, 0))
+    return case
+
+
+def scratch_traffic(case, count, tiles=(5, 6, 7)):
+    """Harmless random transfers: configuration of masked tiles, reads anywhere, unmapped accesses."""
+    rng = case.rng
+    for _ in range(count):
+        choice = rng.random()
+        address = top.slot_address(rng.choice(tiles), rng.randrange(case.slots), rng.randrange(8))
+        if choice < 0.4:
+            case.write(address, rng.getrandbits(32))
+        elif choice < 0.7:
+            case.read(address)
+        elif choice < 0.8:
+            case.read(rng.choice([top.INFO, top.CONTROL, top.prescale_address(rng.randrange(64)), 0x4000]))
+        else:
+            case.write(rng.choice([0x0020, 0x5000, top.term_address(0, 0, 3)]), rng.getrandbits(32))
+
+
+def reset_traffic(slots, seed):
+    case = Case("reset_traffic", slots, seed)
+    rng = case.rng
+    start_case(case)
+    small_menu(case, {0: 1, 1: 1, 2: 1, 3: 2})
+    case.wait_idle(10)
+    first = even_up(case.cursor) + 13
+    starts = case.stream(first, 150, lambda index: random_objects(rng, empty_share=0.3))
+    case.set_run(1)
+    scratch_traffic(case, 6)
+
+    # core reset alone, mid-traffic, with a transfer in flight
+    scratch_traffic(case, 4)
+    last = case.commands[-1]
+    release = case.core_reset(last.handshake[0] + 3, 17)
+    case.cursor = release
+    case.read(top.CONTROL)
+    scratch_traffic(case, 3)
+    case.set_run(1)
+    scratch_traffic(case, 4)
+
+    # transfers waiting through a long core reset are accepted after it
+    case.wait_idle(6)
+    at = case.cursor + 5
+    release = case.core_reset(at, 41)
+    case.read(top.prescale_address(0), at=at + 8)
+    case.write(top.slot_address(6, 0, 1), 0x600D0001)
+    case.read(top.slot_address(6, 0, 1))
+    case.set_run(1)
+
+    # core reset alone at its minimum length, released with and without an axi_clk edge
+    for parity in (0, 1):
+        case.wait_idle(6)
+        at = case.cursor + 3 + parity
+        release = case.core_reset(at, MIN_CORE_RESET, mid=parity == 1)
+        case.cursor = release
+        case.write(top.slot_address(7, 2, 2), 0x5A5A0000 | at, at=release)
+        case.read(top.slot_address(7, 2, 2))
+        case.read(top.CROSSINGS)
+        case.set_run(1)
+        scratch_traffic(case, 3)
+
+    # AXI reset alone, mid-traffic, with a read in flight: the core keeps deciding
+    case.read(top.prescale_address(3))
+    last = case.commands[-1]
+    release = case.axi_reset(last.handshake[0] + 2, 10)
+    case.read(top.prescale_address(2), at=release)
+    case.read(top.CONTROL)
+    scratch_traffic(case, 3)
+
+    # AXI reset alone at its minimum length, with a write in flight
+    for parity in (0, 1):
+        target = top.slot_address(6, 4 + parity, 3)
+        case.write(target, 0x1234 + parity)
+        case.write(target, 0xA5A50000 | parity)
+        last = case.commands[-1]
+        release = case.axi_reset(last.handshake[0] + 1 + parity, MIN_AXI_RESET, mid=parity == 1)
+        case.read(target, at=release)
+        case.write(target, 0x0F0F0F0F)
+        case.read(target)
+        scratch_traffic(case, 2)
+
+    # both resets together at their minimum length, from a random state
+    for index, mid in enumerate((False, True, False)):
+        scratch_traffic(case, 3)
+        last = case.commands[-1]
+        at = last.launch + rng.randint(0, 12) if index < 2 else case.master_free + 3
+        release = case.both_resets(at, mid=mid)
+        case.read(top.CONTROL, at=release)
+        case.read(top.DROPPED)
+        case.set_run(1)
+        scratch_traffic(case, 2)
+
+    case.cursor = max(case.cursor, case.master_free) + 10
+    end = case.cursor + 4 * SPACING
+    case.cursor = end
+    case.read(top.INCOMPLETE)
+    case.read(top.CROSSINGS)
+    case.read(top.DROPPED)
+    trim(case, end + 40)
+    return case
+
+
+def trim(case, last_cycle):
+    """Drop planned words after the last cycle of interest."""
+    for cycle in [cycle for cycle in case.words if cycle > last_cycle]:
+        del case.words[cycle]
+    case.starts = [start for start in case.starts if start <= last_cycle]
+
+
+def reset_sweep(slots, seed):
+    case = Case("reset_sweep", slots, seed)
+    rng = case.rng
+    start_case(case)
+    case.wait_idle(8)
+    kinds = ("core", "axi", "both")
+    offsets = range(-2, 10)
+    length = len(kinds) * 2 * len(offsets) * 150 + 400
+    first = even_up(case.cursor) + 5
+    case.stream(first, length // SPACING, lambda index: random_objects(rng))
+    targets = [top.slot_address(7, 3, 2), top.prescale_address(63), top.term_address(5, 9, 1)]
+    for kind in kinds:
+        for write in (True, False):
+            for offset in offsets:
+                target = targets[(offset + 2) % len(targets)]
+                case.write(target, rng.getrandbits(24))
+                case.wait_idle(2)
+                if write:
+                    command = case.write(target, rng.getrandbits(24))
+                else:
+                    command = case.read(target)
+                at = command.handshake[0] + offset
+                if kind == "core":
+                    release = case.core_reset(at)
+                elif kind == "axi":
+                    release = case.axi_reset(at)
+                else:
+                    release = case.both_resets(at)
+                case.read(target, at=release if kind != "core" else None)
+                case.write(target, rng.getrandbits(24))
+                case.read(target)
+                case.read(top.INFO)
+    case.cursor = max(case.cursor, case.master_free) + 10
+    trim(case, case.cursor)
+    case.read(top.CROSSINGS, at=case.cursor + case.latency + 10)
+    return case
+
+
+def reset_phases(slots, seed):
+    case = Case("reset_phases", slots, seed)
+    rng = case.rng
+    start_case(case)
+    small_menu(case, {0: 1, 3: 1})
+    case.wait_idle(10)
+    first = case.cursor + 7
+    starts = case.stream(first, 30 * 6 + 8, lambda index: random_objects(rng))
+    case.set_run(1)
+    index = 3
+    for phase in range(SPACING):
+        start = starts[index]
+        release = start + phase
+        length = MIN_CORE_RESET + (phase * 7) % 13
+        case.core_reset(release - length, length, mid=phase % 3 == 1)
+        case.set_run(1, earliest=release + 2 * SPACING)
+        if phase % 5 == 4:
+            case.read(top.CROSSINGS)
+        index += 6
+    trim(case, starts[index - 1] + 30)
+    case.cursor = starts[index - 1] + case.latency + 40
+    case.read(top.CROSSINGS)
+    case.read(top.INCOMPLETE)
+    case.read(top.DROPPED)
+    return case
+
+
+BUILDERS = {
+    "workload": workload,
+    "link_errors": link_errors,
+    "axi_corners": axi_corners,
+    "prescale": prescale,
+    "run_control": run_control,
+    "reset_traffic": reset_traffic,
+    "reset_sweep": reset_sweep,
+    "reset_phases": reset_phases,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", default=list(BUILDERS))
+    parser.add_argument("--slots", type=int, default=gtl_model.read_slots())
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--crossings", type=int, default=1000)
+    parser.add_argument("--out", type=Path, default=CASES)
+    arguments = parser.parse_args()
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    for name in arguments.names:
+        seed = arguments.seed * 1000 + list(BUILDERS).index(name)
+        extra = {"crossings": arguments.crossings} if name == "workload" else {}
+        case = BUILDERS[name](arguments.slots, seed, **extra)
+        path = case.write_file(case.finish(), arguments.out)
+        passed = sum(1 for decision, _ in case.decisions if decision.final_or)
+        maybe = sum(1 for _, maybe in case.decisions if maybe)
+        shown = path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+        print(f"{shown}: {len(case.commands)} transfers, {len(case.decisions)} decisions "
+              f"({passed} final-OR, {maybe} open), {len(case.resets) // 2} resets, end cycle {case.commands[-1].response[1]}")
+        for note in case.notes:
+            print(f"  {note}")
+
+
+if __name__ == "__main__":
+    main()
