@@ -1,0 +1,149 @@
+Genipap-GTL design review
+=========================
+
+The plan was reviewed against the requirements alone, for faults in ordinary
+operation, at limits, at errors and mode changes, and against its budgets.
+Each row gives the failing case that was shown, its severity, the fix now in
+the plan or the interface note, and the test or run that covers it. Bench runs
+are named as ``BENCH:RUN``, where ``tile`` is the tile testbench and ``top`` the
+top testbench. Rows DR-23 to DR-26 come from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Configuration, prescale factors and the decision register had no reset, so the first crossing after ``rst_n`` was decided from unknown or random state.
+     - serious
+     - ``run`` bit reset to 0 and required for a decision, decision register reset.
+     - ``top:workload`` (crossings during the menu load, with ``run`` at 0, are all decided 0) and the four-state simulation (``make four-state``).
+   * - DR-2
+     - A one-cycle pulse between ``clk`` and ``axi_clk`` is lost or repeated, because the core domain cannot tell which of its edges are ``axi_clk`` edges.
+     - serious
+     - Toggle request and toggle acknowledge, data held until acknowledged.
+     - ``top:reset_traffic`` (core reset released with and without an ``axi_clk`` edge, under AXI traffic) and ``top:reset_sweep``.
+   * - DR-3
+     - AXI accepted transfers while the core was in reset, and either reset alone broke the handshake.
+     - serious
+     - READY low while the core is in reset, SLVERR for accepted transfers, either reset clears both sides, minimum reset lengths specified.
+     - ``top:reset_traffic`` (each reset alone in mid-traffic, an access in the first cycle after each, both at minimum length from a random state) and ``top:reset_sweep`` (each reset in each cycle of a read and a write).
+   * - DR-4
+     - A reset released inside a crossing, or a missing or early word, made the tile evaluate stale objects or cut a crossing short.
+     - serious
+     - Link checker in the top, missing words sent as empty and decided 0, stray words dropped and counted, one ``dec_valid`` per accepted start.
+     - ``top:reset_phases`` (release in each of the 30 phases) and ``top:link_errors``.
+   * - DR-5
+     - A clock gate closed during reset kept the engine's valids from being reset, giving an extra decision on netlists.
+     - serious
+     - Flops with a reset sit on an ungated clock or behind a gate whose enable includes the reset.
+     - ``tile:reset_traffic`` counts one ``alg_valid`` per crossing. Sign-off ``gatesim`` from random and all-ones starts (not run yet).
+   * - DR-6
+     - An algorithm term with empty masks was true, so unused terms fired every crossing.
+     - moderate
+     - Per-term enable, a disabled term is false.
+     - ``tile:algorithm_terms``.
+   * - DR-7
+     - An equality compare silenced an algorithm for 2^24 fires after its factor was lowered.
+     - moderate
+     - Fires N, 2N, 3N pass, a count at or above the factor restarts, writing a factor clears its count.
+     - ``top:prescale`` (factors 0, 1, the maximum and a lowered one).
+   * - DR-8
+     - An empty candidate matched a threshold of 0.
+     - moderate
+     - ET 0 never matches.
+     - ``tile:empty_phi``.
+   * - DR-9
+     - A slot update over AXI straddles evaluations, so an in-flight crossing could be decided from a mixed menu.
+     - moderate
+     - The ``run`` procedure, with ``run`` required through the whole flight (DR-23).
+     - ``top:run_control`` and ``tile:menu_change``.
+   * - DR-10
+     - Ports without a budget in some modes, resets without a bound, ``test_mode`` free in ``shift``.
+     - moderate
+     - Budgets for every port in both modes, resets bounded by ``set_max_delay``, ``test_mode`` held in ``shift``.
+     - The early sign-off run of each level in CI.
+   * - DR-11
+     - Shift hold on gated flops was repaired nowhere, because a gate held open passes no edge in the flow's timer.
+     - moderate
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, the AXI-domain flops have their own chain.
+     - Sign-off in ``shift`` at the fast corner and the scan shift simulation (not run yet).
+   * - DR-12
+     - The ``axi_clk`` tree reached its registers about 220 ps before the core tree, so every AXI-to-core path needed hold delay.
+     - moderate
+     - Root delay on the ``axi_clk`` tree up to the core tree's mean arrival, residual skew reported.
+     - The top's clock tree report and hold at FF (not run yet).
+   * - DR-13
+     - An unregistered configuration read-back took about 1,180 ps against 832.
+     - moderate
+     - Address registered at the tile's input and data at its output, read latency fixed in cycles.
+     - The top's placed timing with tile views.
+   * - DR-14
+     - The top's IR share had no power figure behind it.
+     - moderate
+     - Split of 0.4% tile and 2.0% top at stress power, bumps feeding over their pad footprint, M8 and M9 straps of at least 1.6 um.
+     - Sign-off ``ir`` at both levels and the 1.25x maps (not run yet).
+   * - DR-15
+     - Phi of 144 and above could wrap differently in model and RTL.
+     - minor
+     - Such a candidate never matches, the stress stream draws phi from 0 to 143.
+     - ``tile:empty_phi`` (phi 143, 144 and 255).
+   * - DR-16
+     - Three-object opposite sign could never be true.
+     - minor
+     - With three candidates, opposite sign means not all equal.
+     - ``tile:charge``.
+   * - DR-17
+     - Delta-eta overflowed in 8 bits.
+     - minor
+     - A 9-bit difference and an 8-bit magnitude.
+     - ``tile:eta_extremes``.
+   * - DR-18
+     - A clock gate opened by a registered busy flag evaluated slot 0 with the last slot's configuration.
+     - minor
+     - The S0 register and the engine gate open from the electron/photon word.
+     - ``tile:slot_order``.
+   * - DR-19
+     - Colliding requests, unmapped addresses, strobes and the decision latency were not stated.
+     - minor
+     - Stated in the interface note.
+     - ``top:axi_corners``.
+   * - DR-20
+     - AXI budgets of 832 ps each way fill the whole ``axi_clk`` period.
+     - minor
+     - Every AXI output comes from a register.
+     - The top's timing.
+   * - DR-21
+     - Flop count and chain length were underestimated, and port registers mix gated and ungated clocks.
+     - minor
+     - Estimates raised, chains up to about 1,900 flops, port skew checked at the first clock tree.
+     - The first synthesis count (run records) and the tile's clock tree report (not run yet).
+   * - DR-22
+     - 832 ps is slower than 30 x 40.08 MHz.
+     - minor
+     - Core period 831.6 ps, ``axi_clk`` 1,663.2 ps.
+     - Sign-off ``sdc`` check (early run in CI).
+   * - DR-23
+     - Clearing and setting ``run`` inside one crossing's flight let it be decided from a mixed menu, because ``run`` was sampled only at the start and at the decision.
+     - serious
+     - A crossing passes only if ``run`` was 1 in every cycle of its flight, so clearing ``run`` cancels every crossing in flight.
+     - ``top:run_control`` (``run`` cleared and set again inside one crossing's flight).
+   * - DR-24
+     - A core reset between the AW and W handshakes sent B before W and shifted every later write by one beat.
+     - serious
+     - A write is accepted only with AW and W valid together, both READY signals rising in the same cycle.
+     - ``top:axi_corners`` (AW held for many cycles before W, and W before AW) and ``top:reset_sweep``.
+   * - DR-25
+     - The drop along the tile's M6 straps between M7 crossings fell in neither IR share.
+     - moderate
+     - M7 strap positions over the tile fixed in the tile's coordinates, tile supply pins and analysis sources at the M6/M7 crossings.
+     - Not built yet: the tile's grid pins and the top's grid come with routing.
+   * - DR-26
+     - It was unclear whether an incomplete crossing advances the prescale counters.
+     - moderate
+     - An incomplete crossing is decided 0 and advances no counter.
+     - ``top:link_errors`` (incomplete crossings with veto-only algorithms, counters read back).
