@@ -9,6 +9,10 @@ PNR = laypnr -exit
 # SIMULATION
 # $(SIM) -f FILES.f --top BENCH --seed N
 SIM = poppy sim
+# $(GATE_SIM) -f FILES.f --top BENCH --seed N runs a netlist on the kit's cell
+# models with their specify blocks off, on SIM_THREADS threads.
+SIM_THREADS ?= 4
+GATE_SIM = poppy sim -nospecify --threads $(SIM_THREADS)
 
 # EQUIVALENCE
 # $(call equiv,TOP,DIR,STAGES,CLOCKS) proves DIR/in/net.v against the RTL, with
