@@ -1,4 +1,5 @@
 include tools/tools.mk
+include checks/checks.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -10,6 +11,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL = rtl/gtl_pkg.sv $(filter-out rtl/gtl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 KIT = flow/asap7.tcl flow/checks.tcl flow/scan.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init -no_splash flow/picture.tcl
+GDS = klayout -zz -r flow/gds.py
+CONGESTION = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init -no_splash flow/congestion.tcl
 
 .PHONY: all synth floorplan place report views equiv
 all: tile top
@@ -23,15 +26,22 @@ equiv: tile-equiv
 # TILE
 TILE = build/gtl_tile
 TILE_SDC = constraints/gtl_tile.flow.sdc constraints/gtl_tile.func.sdc
-TILE_SETUP = $(KIT) flow/tile/config.tcl flow/tile/setup.tcl $(TILE_SDC)
+TILE_SETUP = $(KIT) flow/tile/config.tcl flow/tile/setup.tcl tools/tile_hooks.tcl $(TILE_SDC)
 TILE_VIEWS = $(foreach corner,SS TT FF,$(TILE)/views/gtl_tile.$(corner).lib)
+TILE_CLOCKS = $(foreach corner,SS TT FF,$(TILE)/reports/$(1).clocks.$(corner).rpt)
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-report tile-views tile-equiv
-tile: tile-report tile-views tile-equiv
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds
+tile: tile-report tile-grt tile-final tile-views tile-equiv
 tile-synth: $(TILE)/synth/gtl_tile.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-place: $(TILE)/place.odb
 tile-report: $(TILE)/reports/place.timing.rpt $(TILE)/reports/place.png
+tile-cts: $(TILE)/cts.odb $(call TILE_CLOCKS,cts)
+tile-grt: $(TILE)/grt.odb $(TILE)/reports/grt.congestion.png
+tile-route: $(TILE)/route.odb
+tile-final: $(TILE)/final.gds $(TILE)/reports/final.png $(call TILE_CLOCKS,final) signoff/gtl_tile.sources.toml
+tile-gds: $(TILE)/final.gds
 tile-views: $(TILE_VIEWS) $(TILE)/views/gtl_tile.lef
 
 $(TILE)/synth/gtl_tile.v: $(RTL) $(TILE_SDC) tools/synth.tcl
@@ -40,6 +50,11 @@ $(TILE)/synth/gtl_tile.v: $(RTL) $(TILE_SDC) tools/synth.tcl
 
 $(TILE)/floorplan.odb: $(TILE)/synth/gtl_tile.v $(TILE_SETUP) flow/pins.tcl flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/pins.tcl flow/tile/pdn.tcl
 	$(PNR) flow/tile/floorplan.tcl 2>&1 | tee $(TILE)/logs/floorplan.log
+
+# The drop analysis is fed at the supply pins, so their places are written
+# into the sign-off configuration, which keeps the file under version control.
+signoff/gtl_tile.sources.toml: $(TILE)/floorplan.odb flow/tile/config.tcl flow/tile/sources.tcl
+	$(PNR) flow/tile/sources.tcl 2>&1 | tee $(TILE)/logs/sources.log
 
 $(TILE)/place.odb: $(TILE)/floorplan.odb $(TILE_SETUP) flow/tile/place.tcl flow/tile/scan_stitch.tcl
 	$(PNR) flow/tile/place.tcl 2>&1 | tee $(TILE)/logs/place.log
@@ -50,6 +65,35 @@ $(TILE)/reports/place.timing.rpt: $(TILE)/place.odb $(TILE_SETUP) flow/report.tc
 $(TILE)/reports/place.png: $(TILE)/place.odb flow/picture.tcl
 	DEF=$(TILE)/place.def IMAGE=$@ $(PICTURE) 2>&1 | tee $(TILE)/logs/picture.log
 
+$(TILE)/cts.odb: $(TILE)/place.odb $(TILE_SETUP) flow/tile/cts.tcl
+	$(PNR) flow/tile/cts.tcl 2>&1 | tee $(TILE)/logs/cts.log
+
+$(TILE)/grt.odb: $(TILE)/cts.odb $(TILE_SETUP) flow/tile/grt.tcl
+	$(PNR) flow/tile/grt.tcl 2>&1 | tee $(TILE)/logs/grt.log
+
+$(TILE)/reports/grt.congestion.png: $(TILE)/grt.odb flow/congestion.tcl
+	SIGNAL_LAYERS=M2-M6 DEF=$(TILE)/grt.def IMAGE=$@ $(CONGESTION) 2>&1 | tee $(TILE)/logs/congestion.log
+
+$(TILE)/route.odb: $(TILE)/grt.odb $(TILE_SETUP) flow/tile/route.tcl
+	$(PNR) flow/tile/route.tcl 2>&1 | tee $(TILE)/logs/route.log
+
+$(TILE)/final.odb: $(TILE)/route.odb $(TILE_SETUP) flow/tile/finish.tcl
+	$(PNR) flow/tile/finish.tcl 2>&1 | tee $(TILE)/logs/finish.log
+
+$(TILE)/final.gds: $(TILE)/final.odb flow/gds.py
+	$(GDS) -rd def_file=$(TILE)/final.def -rd gds_file=$@ 2>&1 | tee $(TILE)/logs/gds.log
+
+$(TILE)/reports/final.png: $(TILE)/final.odb flow/picture.tcl
+	ROUTED=1 DEF=$(TILE)/final.def IMAGE=$@ $(PICTURE) 2>&1 | tee $(TILE)/logs/final.picture.log
+
+# One corner a session. Each fails on port skew over the bar, and TT on clock
+# pin slew over the limit.
+$(TILE)/reports/cts.clocks.%.rpt: $(TILE)/cts.odb $(TILE_SETUP) flow/clocks.tcl flow/tile/clocks.tcl
+	CORNER=$* STAGE=cts $(PNR) flow/tile/clocks.tcl 2>&1 | tee $(TILE)/logs/cts.clocks.$*.log
+
+$(TILE)/reports/final.clocks.%.rpt: $(TILE)/final.odb $(TILE_SETUP) flow/clocks.tcl flow/tile/clocks.tcl
+	CORNER=$* STAGE=final $(PNR) flow/tile/clocks.tcl 2>&1 | tee $(TILE)/logs/final.clocks.$*.log
+
 tile-equiv: $(TILE)/equiv/equivalent
 
 $(TILE)/equiv/equivalent: $(TILE)/place.odb $(RTL) $(KIT) flow/tile/config.tcl flow/tile/setup.tcl flow/tile/equiv.tcl tools/tools.mk
@@ -58,22 +102,34 @@ $(TILE)/equiv/equivalent: $(TILE)/place.odb $(RTL) $(KIT) flow/tile/config.tcl f
 	touch $@
 
 # Each corner's view comes from a session of its own.
-$(TILE)/views/gtl_tile.%.lib: $(TILE)/place.odb $(KIT) flow/tile/config.tcl constraints/gtl_tile.func.sdc flow/tile/views.tcl
+$(TILE)/views/gtl_tile.%.lib: $(TILE)/final.odb $(KIT) flow/tile/config.tcl constraints/gtl_tile.func.sdc flow/tile/views.tcl
 	CORNER=$* $(PNR) flow/tile/views.tcl 2>&1 | tee $(TILE)/logs/views.$*.log
 
 $(TILE)/views/gtl_tile.lef: $(TILE)/views/gtl_tile.SS.lib
 
+# The top's level check finds this run in the default folder.
+.PHONY: tile-signoff
+tile-signoff: tile-final tile-synth
+	signoff run signoff/gtl_tile.toml -j $(THREADS)
+
 # TOP
 TOP = build/gtl_top
 TOP_SDC = constraints/gtl_top.flow.sdc constraints/gtl_top.func.sdc
-TOP_SETUP = $(KIT) flow/top/config.tcl flow/top/setup.tcl $(TOP_SDC) $(TILE)/views/gtl_tile.SS.lib
+TOP_SETUP = $(KIT) flow/top/config.tcl flow/top/setup.tcl tools/top_hooks.tcl $(TOP_SDC) $(TILE_VIEWS)
+TOP_CLOCKS = $(foreach corner,SS TT FF,$(TOP)/reports/$(1).clocks.$(corner).rpt)
 
 .PHONY: top top-synth top-floorplan top-place top-report
-top: top-report
+.PHONY: top-cts top-grt top-route top-final top-gds
+top: top-report top-final
 top-synth: $(TOP)/synth/gtl_top.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
 top-report: $(TOP)/reports/place.timing.rpt $(TOP)/reports/place.png
+top-cts: $(TOP)/cts.odb $(call TOP_CLOCKS,cts)
+top-grt: $(TOP)/grt.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.gds $(TOP)/reports/final.png $(call TOP_CLOCKS,final) signoff/gtl_top.bumps.toml
+top-gds: $(TOP)/final.gds
 
 $(TOP)/synth/gtl_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/views/gtl_tile.SS.lib
 	mkdir -p $(TOP)/logs
@@ -91,3 +147,81 @@ $(TOP)/reports/place.timing.rpt: $(TOP)/place.odb $(TOP_SETUP) flow/report.tcl f
 
 $(TOP)/reports/place.png: $(TOP)/place.odb flow/picture.tcl
 	BLOCK_LEFS=$(TILE)/views/gtl_tile.lef DEF=$(TOP)/place.def IMAGE=$@ $(PICTURE) 2>&1 | tee $(TOP)/logs/picture.log
+
+$(TOP)/cts.odb: $(TOP)/place.odb $(TOP_SETUP) flow/top/cts.tcl
+	$(PNR) flow/top/cts.tcl 2>&1 | tee $(TOP)/logs/cts.log
+
+$(TOP)/grt.odb: $(TOP)/cts.odb $(TOP_SETUP) flow/top/grt.tcl
+	$(PNR) flow/top/grt.tcl 2>&1 | tee $(TOP)/logs/grt.log
+
+$(TOP)/route.odb: $(TOP)/grt.odb $(TOP_SETUP) flow/top/route.tcl
+	$(PNR) flow/top/route.tcl 2>&1 | tee $(TOP)/logs/route.log
+
+$(TOP)/final.odb: $(TOP)/route.odb $(TOP_SETUP) flow/top/finish.tcl
+	$(PNR) flow/top/finish.tcl 2>&1 | tee $(TOP)/logs/finish.log
+
+# The tile's GDS brings its own copies of the kit's cells, which the kit's GDS
+# then overwrites, so that each cell is defined once.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+$(TOP)/final.gds: $(TOP)/final.odb flow/top/gds.py $(TILE)/final.gds $(TILE)/views/gtl_tile.lef
+	$(PYTHON) flow/top/gds.py --def $(TOP)/final.def --top gtl_top --out $@ \
+	    --tech $(ASAP7)/KLayout/asap7.lyt \
+	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TILE)/views/gtl_tile.lef \
+	    --cells $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --blocks $(TILE)/final.gds 2>&1 | tee $(TOP)/logs/gds.log
+
+$(TOP)/reports/final.png: $(TOP)/final.odb flow/picture.tcl
+	ROUTED=1 BLOCK_LEFS=$(TILE)/views/gtl_tile.lef DEF=$(TOP)/final.def IMAGE=$@ $(PICTURE) 2>&1 | tee $(TOP)/logs/final.picture.log
+
+# One corner a session. Each fails on port skew over the bar, and TT on clock
+# pin slew over the limit.
+$(TOP)/reports/cts.clocks.%.rpt: $(TOP)/cts.odb $(TOP_SETUP) flow/clocks.tcl flow/top/clocks.tcl
+	CORNER=$* STAGE=cts $(PNR) flow/top/clocks.tcl 2>&1 | tee $(TOP)/logs/cts.clocks.$*.log
+
+$(TOP)/reports/final.clocks.%.rpt: $(TOP)/final.odb $(TOP_SETUP) flow/clocks.tcl flow/top/clocks.tcl
+	CORNER=$* STAGE=final $(PNR) flow/top/clocks.tcl 2>&1 | tee $(TOP)/logs/final.clocks.$*.log
+
+# The drop analysis is fed where the C4 pads meet the M9 straps, so those
+# points are written into the sign-off configuration.
+signoff/gtl_top.bumps.toml: $(TOP)/final.odb flow/top/config.tcl flow/top/bumps.tcl
+	$(PNR) flow/top/bumps.tcl 2>&1 | tee $(TOP)/logs/bumps.log
+
+# TESTS
+# The test command of the README: the model's unit tests, the vector files
+# against their generators, and the benches at both levels.
+CI = build/ci
+SIGNOFF_JOBS ?= 8
+
+.PHONY: test test-model test-vectors test-bench test-mutants test-early ci signoff
+test: test-model test-vectors test-bench
+
+test-model:
+	python3 -m pytest -q model
+
+test-vectors:
+	python3 tests/gen_tile_cases.py --check
+	rm -rf $(CI)/cases && mkdir -p $(CI)/cases
+	python3 tests/gen_top_cases.py --out $(CI)/cases > $(CI)/cases.log
+	for file in tests/cases/top_*.hex; do cmp $$file $(CI)/cases/$$(basename $$file) || exit 1; done
+
+test-bench:
+	signoff run signoff/gtl_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/bench_tile
+	signoff run signoff/gtl_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/bench_top
+
+test-mutants:
+	signoff run signoff/gtl_tile.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/mutants_tile
+	signoff run signoff/gtl_top.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/mutants_top
+
+# The top is judged early on a netlist synthesized with the tile as a black
+# box, so that CI needs no routed tile.
+$(CI)/top_synth/gtl_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl
+	mkdir -p $(CI)
+	BLOCKS=gtl_tile BLOCK_LIBS= $(SYNTH) gtl_top constraints/gtl_top.flow.sdc $(CI)/top_synth $(RTL) > $(CI)/top_synth.log 2>&1
+
+test-early: $(TILE)/place.odb $(CI)/top_synth/gtl_top.v
+	signoff run signoff/gtl_tile.toml --early $(TILE)/place.def -j $(SIGNOFF_JOBS) --out $(CI)/early_tile
+	signoff run signoff/gtl_top.toml --early $(CI)/top_synth/gtl_top.v -j $(SIGNOFF_JOBS) --out $(CI)/early_top
+
+ci: test test-mutants tile-place tile-equiv test-early
+	$(MAKE) check-floorplan LEVEL=tile FLOORPLAN_ROUTED=

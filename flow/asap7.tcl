@@ -20,6 +20,22 @@ proc kit_libs {corner} {
     return $libs
 }
 
+# Reads one corner plainly, or several as named timing corners.
+proc read_kit_libs {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        foreach lib [kit_libs $corner] {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
+}
+
 # CELLS
 # Repair never adds scan flops or clock gates, and the weak xp cells crowd the
 # low layers. DFFHQx4 has no scan twin.

@@ -33,3 +33,29 @@ proc check_supplies {report_prefix args} {
         check_power_grid -net $net -error_file $report_prefix.$net.rpt {*}$args
     }
 }
+
+# Reads the constraints once the clock tree stands. The port budgets then
+# count from the tree's mean arrival at the registers.
+proc read_built_sdc {sdc log} {
+    set ::clock_tree_built 1
+    read_checked_sdc $sdc $log
+    set_propagated_clock [all_clocks]
+}
+
+# Timing, limits and area of a stage, with the worst paths at each corner.
+proc report_stage {stage corners} {
+    set prefix $::report_dir/$stage
+    set timing $prefix.timing.rpt
+    report_wns -digits 1 > $timing
+    report_tns -digits 1 >> $timing
+    report_worst_slack -max -digits 1 >> $timing
+    report_worst_slack -min -digits 1 >> $timing
+    foreach corner $corners {
+        report_checks -scenes $corner -path_delay max -group_path_count 5 -format end -digits 1 >> $timing
+        report_checks -scenes $corner -path_delay min -group_path_count 5 -format end -digits 1 >> $timing
+    }
+    report_checks -path_delay max -fields {fanout cap slew} -digits 1 > $prefix.paths.rpt
+    report_checks -path_delay min -fields {fanout cap slew} -digits 1 >> $prefix.paths.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
+    report_design_area > $prefix.area.rpt
+}

@@ -21,21 +21,48 @@ set north_group_gap 4               ;# empty pin places between interfaces
 
 # POWER GRID
 set rail_width 0.018
-set strap_pitch 10.8
+set strap_pitch 5.4                 ;# M5 and M6
 set m5_width 0.12
 set m5_spacing 0.072
 set m6_width 0.288
 set m6_spacing 0.096
 
-# ROUTING
-set signal_layers M2-M6
-set clock_layers M4-M6
-
-# PLACEMENT
-set place_density 0.62
+# TOP GRID OVER THE TILE
+# These follow the top's floorplan and grid. Its M7 straps stand at one
+# twelfth of the column step (tile width and channel, on its placement grid),
+# the first pair half a pitch from the tile's west edge, VSS first.
+set top_channel 12.0
+set top_grid_x 0.432
+set m7_width 0.544
+set m7_spacing 0.4
 
 # SCAN
 set chain_count 4
 set scan_flop SDFHx1_ASAP7_75t
 set plain_flop DFFHQNx1_ASAP7_75t
 set chain_sweep_height 2.16         ;# eight rows a sweep
+
+# PLACEMENT
+set place_density 0.62
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30.0
+set clock_sink_slew 70.0            ;# SS, so that TT stays under the limit
+set clock_slew_limit 60.0           ;# at register clock pins, TT
+set port_skew_bar 30.0              ;# 5% of the period or 30 ps, the lower
+
+# TIMING REPAIR
+set hold_margin 15.0                ;# routing takes about 5 ps, flat timing 4 to 6 more
+set route_slack_floor -17.0         ;# 2% of the period at global route
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set layer_adjustments {}
+set bottom_layer M2
+set top_layer M6
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -10,7 +10,7 @@ file mkdir $view_dir
 foreach lib [kit_libs $corner] {
     read_liberty $lib
 }
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 
 # CONSTRAINTS
 # The view is timed from the flow's constraints without the driving cell, which
@@ -24,9 +24,9 @@ set channel [open $view_sdc w]
 puts $channel "set ::gtl_scan_free 1"
 puts $channel $text
 close $channel
-read_checked_sdc $view_sdc $build_dir/logs/views.$corner.sdc.log
+read_built_sdc $view_sdc $build_dir/logs/views.$corner.sdc.log
 source $rc_script
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 
 # VIEWS
 write_timing_model -library_name ${design}_$corner $view_dir/$design.$corner.lib

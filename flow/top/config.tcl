@@ -1,6 +1,9 @@
 # DESIGN
 set design gtl_top
 set build_dir build/gtl_top
+if {[info exists ::env(TOP_BUILD)]} {
+    set build_dir $::env(TOP_BUILD)     ;# a trial beside the main build
+}
 set report_dir $build_dir/reports
 set flow_sdc constraints/gtl_top.flow.sdc
 set tile_dir build/gtl_tile/views
@@ -23,7 +26,6 @@ set north_layer M5
 set south_layer M5
 set side_layer M4
 set object_step 3                   ;# M4 tracks between object pins
-set group_gap 4
 
 # POWER GRID
 set rail_width 0.018
@@ -34,10 +36,10 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m7_width 0.544
 set m7_spacing 0.4
-set bump_pitch 50.0
-set m8_width 1.6
-set m9_width 1.6
-set upper_spacing 1.0
+set bump_pitch 50.0                 ;# C4 array, VDD and VSS alternating
+set bump_pad 20.0                   ;# pad footprint, square
+set bump_width 1.6                  ;# M8 and M9 straps
+set bump_step 4.8                   ;# between neighbouring M8 or M9 straps under a pad
 
 # ROUTING
 set signal_layers M2-M7
@@ -45,6 +47,8 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.55
+set broadcast_width 240.0            ;# middle of the north strip, for registers that feed every tile
+set broadcast_pitch 4.0             ;# um of that width a register
 
 # SCAN
 set chain_count 4
@@ -52,3 +56,29 @@ set chain_first 32
 set scan_flop SDFHx1_ASAP7_75t
 set plain_flop DFFHQNx1_ASAP7_75t
 set chain_sweep_height 2.16
+
+# CLOCK TREE
+set cts_max_skew 60
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set root_delay_cell BUFx2_ASAP7_75t_L      ;# the tree's own threshold, so that SS and FF scale alike
+set root_delay_tolerance 5.0        ;# ps between the mean arrivals
+set root_delay_corner FF
+
+# REPAIR
+set area_per_period 10              ;# percent of area for 1 % of period
+set hold_margin 10.0                ;# ps, for extraction that differs from sign-off's
+set hold_cells {*/HB*_ASAP7_75t_R}
+
+# ROUTE AND FILL
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set rcx_rules $platform/rcx_patterns.rules
+
+# CLOCK CHECKS
+set clock_slew_limit 60.0           ;# at register clock pins, TT
+set port_skew_bar 30.0              ;# 5% of the period or 30 ps, the lower

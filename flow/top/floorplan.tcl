@@ -19,12 +19,6 @@ source flow/tile/scan_swap.tcl
 
 # OUTLINE
 # Two rows of four tiles between the strips, the steps on the track grid.
-proc grid_up {value grid} {
-    expr {ceil($value / $grid - 1e-6) * $grid}
-}
-proc grid_down {value grid} {
-    expr {floor($value / $grid + 1e-6) * $grid}
-}
 set tile_master [[ord::get_db] findMaster gtl_tile]
 set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]

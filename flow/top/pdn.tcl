@@ -4,19 +4,34 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# BUMPS
+# The C4 array is centred on the die. Under every column of pads run four M9
+# straps, VSS, VDD, VSS, VDD, one bump step apart, so that each pad covers two
+# straps of its own net whichever net it carries. M8 does the same under every
+# row of pads.
+set bumps [bump_sites $die_width $die_height]
+set bump_columns [llength [lsort -unique -real [lmap site $bumps { lindex $site 0 }]]]
+set bump_rows [llength [lsort -unique -real [lmap site $bumps { lindex $site 1 }]]]
+lassign [lindex $bumps 0] bump_x0 bump_y0
+set strap_first [expr {-1.5 * $bump_step}]
+puts [format "bumps: %d x %d from (%.3f, %.3f) at %.1f um" $bump_columns $bump_rows $bump_x0 $bump_y0 $bump_pitch]
+
 # CORE GRID
 # Rails and M5/M6 straps as in the tile feed the top's own cells. M7 runs across
 # the die at a pitch that divides the column step, so that it crosses every
-# tile's M6 pins at the same places in the tile's own coordinates. M8 and M9
-# lie under the bump array.
+# tile's M6 pins at the same places in the tile's own coordinates.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $upper_spacing -pitch $bump_pitch -offset [expr {$bump_pitch / 2}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $upper_spacing -pitch $bump_pitch -offset [expr {$bump_pitch / 2}]
+foreach pair {0 2} {
+    add_pdn_stripe -grid core -layer M8 -width $bump_width -spacing [expr {$bump_step - $bump_width}] -pitch $bump_pitch \
+        -offset [expr {$bump_y0 + $strap_first + $pair * $bump_step - $core_margin}] -number_of_straps $bump_rows
+    add_pdn_stripe -grid core -layer M9 -width $bump_width -spacing [expr {$bump_step - $bump_width}] -pitch $bump_pitch \
+        -offset [expr {$bump_x0 + $strap_first + $pair * $bump_step - $core_margin}] -number_of_straps $bump_columns
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -24,23 +24,26 @@ spread_pins [list [list clk rst_n]] 0 $north_layer $die_height [expr {$centre - 
 spread_pins [list $axi_bits] 0 $north_layer $die_height [expr {$centre + 10}] [expr {$die_width - $core_margin}]
 
 # SOUTH EDGE
-# Each column's chains sit under it, and the top's own chains and the scan
-# controls in the middle.
+# A tile's scan pins sit at its north-east corner, so each column's chains
+# leave the die under the channel east of that column (the east strip for the
+# last column) and run down it. The top's own chains and the scan controls
+# take the west strip.
 set scan_in [bus_bits scan_in]
 set scan_out [bus_bits scan_out]
-set south_groups {}
-foreach column {0 1 2 3} {
-    if {$column == 2} {
-        lappend south_groups [concat scan_en test_mode [lrange $scan_in 32 35] [lrange $scan_out 32 35]]
-    }
+set tile_left [ord::dbu_to_microns [lindex [[[ord::get_db_block] findInst u_tile_0] getLocation] 0]]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+for {set column 0} {$column < 4} {incr column} {
     set ports {}
     foreach tile [list $column [expr {$column + 4}]] {
         lappend ports {*}[lrange $scan_in [expr {4 * $tile}] [expr {4 * $tile + 3}]] \
             {*}[lrange $scan_out [expr {4 * $tile}] [expr {4 * $tile + 3}]]
     }
-    lappend south_groups $ports
+    set from [expr {$tile_left + $column * $column_step + $tile_width}]
+    set to [expr {$column < 3 ? $from + $column_step - $tile_width : $die_width - $core_margin}]
+    spread_pins [list $ports] 0 $south_layer 0 $from $to
 }
-spread_pins $south_groups $group_gap $south_layer 0 $core_margin [expr {$die_width - $core_margin}]
+set top_ports [concat scan_en test_mode [lrange $scan_in 32 35] [lrange $scan_out 32 35]]
+spread_pins [list $top_ports] 0 $south_layer 0 $core_margin $tile_left
 
 # READOUT BANDS
 # Each row's readout pins sit at the heights of its tiles' readout pins, so that

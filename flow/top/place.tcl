@@ -5,8 +5,72 @@ source $rc_script
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# BROADCAST REGISTERS
+# A register that feeds all eight tiles starts in the middle of the north
+# strip, held there through global placement. Its net spans the die either
+# way, but from the middle the farthest tile pin (the south-east tile) comes
+# some 150 um closer, and that path sets the period. A placement region does
+# not serve here: the placer fences the rest of the logic out of it.
+proc tile_loads {net depth} {
+    set tiles {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend tiles [$inst getName]
+        } elseif {$depth > 0 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend tiles {*}[tile_loads [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    lsort -unique $tiles
+}
+set block [ord::get_db_block]
+set tile_count [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] isBlock }] 1]]
+set broadcast {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                && [llength [tile_loads [$output getNet] 1]] == $tile_count} {
+            lappend broadcast $inst
+            break
+        }
+    }
+}
+set die [$block getDieArea]
+set middle [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set strip_bottom [expr {[ord::dbu_to_microns [[[$block findInst u_tile_0] getBBox] yMax]] + $tile_halo}]
+set strip_top [expr {[ord::dbu_to_microns [$die yMax]] - $core_margin}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set lines [expr {int(ceil([llength $broadcast] * $broadcast_pitch / $broadcast_width))}]
+set line_step [expr {($strip_top - $strip_bottom) / ($lines + 1)}]
+set per_line [expr {int(ceil([llength $broadcast] / double($lines)))}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $broadcast] {
+    set x [expr {$middle - $broadcast_width / 2 + ($index % $per_line + 0.5) * $broadcast_width / $per_line}]
+    set y [expr {$strip_bottom + ($index / $per_line + 1) * $line_step}]
+    $inst setLocation [ord::microns_to_dbu [grid_down $x $site_width]] [ord::microns_to_dbu [grid_down $y $row_height]]
+    $inst setPlacementStatus FIRM
+    incr index
+}
+puts "broadcast registers in the middle of the strip: [llength $broadcast] in $lines lines"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+foreach inst $broadcast {
+    $inst setPlacementStatus PLACED
+}
 
 # The channel blockages steer global placement only. The taps in the channel
 # rows are fixed under them, which the legality check refuses, so they go now.

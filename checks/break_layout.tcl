@@ -1,0 +1,106 @@
+source flow/asap7.tcl
+set_thread_count $::env(THREADS)
+read_db $::env(DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set mode $::env(MODE)
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [$::block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc swap_scan_inputs {one other} {
+    set first [$one findITerm SI]
+    set second [$other findITerm SI]
+    set first_net [$first getNet]
+    set second_net [$second getNet]
+    $first disconnect
+    $second disconnect
+    $first connect $second_net
+    $second connect $first_net
+    puts "swapped SI of [$one getName] and [$other getName]"
+}
+
+# Moves a port's pin to the middle of the south edge, on the same layer.
+proc move_pin_south {name} {
+    set port [$::block findBTerm $name]
+    set pin [lindex [$port getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [$box dx]
+    set depth [$box dy]
+    odb::dbBPin_destroy $pin
+    set x [expr {[[$::block getDieArea] dx] / 2}]
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin $layer $x 0 [expr {$x + $width}] $depth
+    $pin setPlacementStatus PLACED
+    puts "moved $name to the south edge"
+}
+
+switch $mode {
+    tile {
+        # A pin on the wrong side, one SI connection swapped across chains and
+        # one signal wire on M7.
+        move_pin_south cfg_sel
+        set flops [scan_flops]
+        swap_scan_inputs [lindex $flops 100] [lindex $flops 3000]
+        set net [[[lindex $flops 0] findITerm QN] getNet]
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath [$tech findLayer M7] ROUTED
+        $encoder addPoint 10000 10000
+        $encoder addPoint 20000 10000
+        $encoder end
+        puts "added an M7 wire to [$net getName]"
+    }
+    top {
+        # A channel over 12 um, a tile out of R0 and an AXI-domain flop swapped
+        # into a core chain.
+        set inst [$block findInst u_tile_5]
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + 6000}] $y
+        $inst setPlacementStatus LOCKED
+        set inst [$block findInst u_tile_2]
+        $inst setPlacementStatus PLACED
+        $inst setOrient MX
+        $inst setPlacementStatus LOCKED
+        set core {}
+        set axi {}
+        foreach flop [scan_flops] {
+            if {[string match *axi* [$flop getName]] && $axi eq ""} {
+                set axi $flop
+            } elseif {[string match u_final_or* [$flop getName]] && $core eq ""} {
+                set core $flop
+            }
+        }
+        swap_scan_inputs $axi $core
+        puts "moved u_tile_5 6 um east and turned u_tile_2 to MX"
+    }
+    slvt {
+        # Every RVT buffer, inverter and simple gate on its SLVT twin.
+        set swapped 0
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|NAND|NOR|AND|OR|XOR|XNOR|AO|OA|AOI|OAI)\S*_ASAP7_75t_R$} $name]} {
+                set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+                if {$twin ne "NULL"} {
+                    $inst swapMaster $twin
+                    incr swapped
+                }
+            }
+        }
+        puts "$swapped cells swapped to SLVT"
+    }
+    default {
+        error "unknown MODE $mode"
+    }
+}
+write_db $::env(OUT)

@@ -1,0 +1,232 @@
+# OWN CHECKS
+# Targets that the sign-off command does not measure. Each prints one summary
+# line, and fails on a miss, a missing input or a line it cannot read.
+CHECKS = build/checks_own
+CHECK_THREADS = 4
+LEVEL ?= tile
+LEVEL_DIR = build/gtl_$(LEVEL)
+CHECK_STAGES = final route grt cts place
+
+# The newest of a level's stage files of one kind, or nothing.
+newest_stage_file = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(CHECK_STAGES),$(1)/$(stage).$(2))) 2>/dev/null))
+
+# Runs a check with its full output in LOG, prints the log's faults and
+# summary, and leaves the outcome in status. A run that ends without a summary
+# fails. $(call run_check,NAME,LOG,COMMAND)
+run_check = mkdir -p "$$(dirname $(2))"; $(3) > $(2) 2>&1 || status=1; \
+	grep -E '^(FAULT|UNKNOWN|$(1))' $(2) || true; \
+	if ! grep -qE '^$(1).*: PASS' $(2); then status=1; fi; \
+	if ! grep -qE '^$(1).*: (PASS|FAIL)' $(2); then echo "$(1): FAIL, the check stopped, see $(2)"; fi
+
+check_level = $(if $(filter tile top,$(LEVEL)),,$(error LEVEL must be tile or top))
+
+.PHONY: check-floorplan check-slvt scan-shift four-state flat-timing flat-timing-trial ir-maps ir-maps-trial checks-bad
+
+# FLOORPLAN AND SCAN
+# The placed database, and the routed one as well where it exists.
+FLOORPLAN_DB ?= $(LEVEL_DIR)/place.odb
+FLOORPLAN_ROUTED ?= $(firstword $(wildcard $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/route.odb))
+FLOORPLAN_CONFIG ?= flow/$(LEVEL)/config.tcl
+FLOORPLAN_SYNTH ?= $(LEVEL_DIR)/synth/gtl_$(LEVEL).v
+
+check-floorplan:
+	$(check_level)
+	@status=0; \
+	for db in $(FLOORPLAN_DB) $(FLOORPLAN_ROUTED); do \
+	    $(call run_check,check-floorplan,$(CHECKS)/$(LEVEL)/floorplan.$$(basename $$db).log,\
+	        LEVEL=$(LEVEL) DB=$$db CONFIG=$(FLOORPLAN_CONFIG) SYNTH=$(FLOORPLAN_SYNTH) THREADS=$(CHECK_THREADS) \
+	        REPORT=$(CHECKS)/$(LEVEL)/floorplan.$$(basename $$db).rpt $(PNR) checks/floorplan.tcl); \
+	done; \
+	exit $$status
+
+# SLVT SHARE
+# At the top, the tile's own count is taken first, for the whole design.
+SLVT_DB ?= $(call newest_stage_file,$(LEVEL_DIR),odb)
+SLVT_TILE_DB ?= $(call newest_stage_file,$(TILE),odb)
+
+check-slvt:
+	$(check_level)
+	@status=0; \
+	if [ -z "$(SLVT_DB)" ]; then echo "check-slvt $(LEVEL): FAIL, no database in $(LEVEL_DIR)"; exit 1; fi; \
+	if [ $(LEVEL) = top ]; then \
+	    mkdir -p $(CHECKS)/tile; \
+	    LEVEL=tile DB=$(SLVT_TILE_DB) REPORT=$(CHECKS)/tile/slvt.rpt THREADS=$(CHECK_THREADS) \
+	        $(PNR) checks/slvt.tcl > $(CHECKS)/tile/slvt.log 2>&1 || grep "^check-slvt" $(CHECKS)/tile/slvt.log; \
+	fi; \
+	$(call run_check,check-slvt,$(CHECKS)/$(LEVEL)/slvt.log,\
+	    LEVEL=$(LEVEL) DB=$(SLVT_DB) REPORT=$(CHECKS)/$(LEVEL)/slvt.rpt TILE_REPORT=$(CHECKS)/tile/slvt.rpt \
+	    THREADS=$(CHECK_THREADS) $(PNR) checks/slvt.tcl); \
+	exit $$status
+
+# SCAN SHIFT
+# The chain lengths to expect are those that the stitch step logged.
+SCAN_NETLIST ?= $(call newest_stage_file,$(LEVEL_DIR),v)
+SCAN_TILE_NETLIST ?= $(call newest_stage_file,$(TILE),v)
+
+scan-shift:
+	$(check_level)
+	@status=0; \
+	$(call run_check,scan-shift,$(CHECKS)/$(LEVEL)/scan_shift.log,\
+	    python3 checks/scan_shift.py --level $(LEVEL) --netlist $(SCAN_NETLIST) --tile-netlist $(SCAN_TILE_NETLIST) \
+	    --tile-log $(TILE)/logs/place.log --top-log $(TOP)/logs/place.log \
+	    --folder $(CHECKS)/$(LEVEL)/scan_shift --sim "$(GATE_SIM)"); \
+	exit $$status
+
+# FOUR-STATE RESET
+FOUR_STATE_NETLIST ?= $(LEVEL_DIR)/synth/gtl_$(LEVEL).v
+FOUR_STATE_TILE_NETLIST ?= $(TILE)/synth/gtl_tile.v
+
+four-state:
+	$(check_level)
+	@status=0; \
+	$(call run_check,four-state,$(CHECKS)/$(LEVEL)/four_state.log,\
+	    python3 checks/four_state.py --level $(LEVEL) --netlist $(FOUR_STATE_NETLIST) \
+	    --tile-netlist $(FOUR_STATE_TILE_NETLIST) --folder $(CHECKS)/$(LEVEL)/four_state --sim "$(GATE_SIM)"); \
+	exit $$status
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics, one corner a session.
+FLAT_TILE_NETLIST ?= $(TILE)/final.v
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_TILE_SPEF ?= $(TILE)/final.spef
+FLAT_TOP_SPEF ?= $(TOP)/final.spef
+FLAT_SDC ?= constraints/gtl_top.func.sdc
+FLAT_CLOCKS ?= propagated
+FLAT_DIR ?= $(CHECKS)/flat
+FLAT_INPUTS = $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_TOP_SPEF) $(FLAT_SDC)
+
+flat-timing:
+	@missing="$(filter-out $(wildcard $(FLAT_INPUTS)),$(FLAT_INPUTS))"; \
+	if [ -n "$$missing" ]; then echo "flat-timing: FAIL, missing $$missing"; exit 1; fi; \
+	mkdir -p $(FLAT_DIR); \
+	status=0; \
+	for corner in SS FF; do \
+	    CORNER=$$corner TILE_NETLIST=$(FLAT_TILE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	    TILE_SPEF=$(FLAT_TILE_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) SDC=$(FLAT_SDC) CLOCKS=$(FLAT_CLOCKS) \
+	    REPORT=$(FLAT_DIR)/$$corner.rpt THREADS=$(CHECK_THREADS) \
+	        $(PNR) checks/flat_timing.tcl > $(FLAT_DIR)/$$corner.log 2>&1 || status=1; \
+	    grep -q "^flat-timing $$corner: PASS" $(FLAT_DIR)/$$corner.log || status=1; \
+	    line=$$(grep -h "^flat-timing $$corner: " $(FLAT_DIR)/$$corner.log | sed 's/^flat-timing //; s/, see .*//'); \
+	    result="$$result$${result:+; }$${line:-$$corner: stopped, see $(FLAT_DIR)/$$corner.log}"; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "flat-timing: PASS ($$result)"; else echo "flat-timing: FAIL ($$result)"; fi; \
+	exit $$status
+
+# Before routing: the placed netlists with parasitics estimated from the
+# placement, and ideal clocks.
+FLAT_TRIAL_DIR = $(CHECKS)/flat/placed
+FLAT_TRIAL_TOP_DB ?= $(TOP)/place.odb
+
+flat-timing-trial:
+	@mkdir -p $(FLAT_TRIAL_DIR); \
+	DB=$(TILE)/place.odb SPEF=$(FLAT_TRIAL_DIR)/gtl_tile.spef NETLIST=$(FLAT_TRIAL_DIR)/gtl_tile.v THREADS=$(CHECK_THREADS) \
+	    $(PNR) checks/estimate_spef.tcl > $(FLAT_TRIAL_DIR)/estimate_tile.log 2>&1 \
+	    || { echo "flat-timing: FAIL, no estimate for the tile, see $(FLAT_TRIAL_DIR)/estimate_tile.log"; exit 1; }; \
+	DB=$(FLAT_TRIAL_TOP_DB) BLOCK_LIB=$(TILE)/views/gtl_tile.SS.lib SPEF=$(FLAT_TRIAL_DIR)/gtl_top.spef \
+	    NETLIST=$(FLAT_TRIAL_DIR)/gtl_top.v THREADS=$(CHECK_THREADS) \
+	    $(PNR) checks/estimate_spef.tcl > $(FLAT_TRIAL_DIR)/estimate_top.log 2>&1 \
+	    || { echo "flat-timing: FAIL, no estimate for the top, see $(FLAT_TRIAL_DIR)/estimate_top.log"; exit 1; }
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_TRIAL_DIR) FLAT_CLOCKS=ideal \
+	    FLAT_TILE_NETLIST=$(FLAT_TRIAL_DIR)/gtl_tile.v FLAT_TOP_NETLIST=$(FLAT_TRIAL_DIR)/gtl_top.v \
+	    FLAT_TILE_SPEF=$(FLAT_TRIAL_DIR)/gtl_tile.spef FLAT_TOP_SPEF=$(FLAT_TRIAL_DIR)/gtl_top.spef
+
+# IR MAPS
+# The activity is a window of the top's stress workload on both levels' final
+# netlists, 2,000 cycles inside the stream, which runs from about 15 to 40 us.
+# The drop is solved at that power and scaled, since it is linear in the
+# current.
+IR_TILE_DB ?= $(TILE)/final.odb
+IR_TOP_DB ?= $(TOP)/final.odb
+IR_TILE_NETLIST ?= $(TILE)/final.v
+IR_TOP_NETLIST ?= $(TOP)/final.v
+IR_TILE_SPEF ?= $(TILE)/final.spef
+IR_TOP_SPEF ?= $(TOP)/final.spef
+IR_TILE_LIB ?= $(TILE)/views/gtl_tile.TT.lib
+IR_FROM_NS ?= 20000
+IR_LENGTH_NS ?= 1663.2
+IR_DIR ?= $(CHECKS)/ir
+IR_INPUTS = $(IR_TILE_DB) $(IR_TOP_DB) $(IR_TILE_NETLIST) $(IR_TOP_NETLIST) $(IR_TILE_SPEF) $(IR_TOP_SPEF) $(IR_TILE_LIB)
+IR_SCOPE = activity_top_tb/bench/dut
+
+ir-maps:
+	@missing="$(filter-out $(wildcard $(IR_INPUTS)),$(IR_INPUTS))"; \
+	if [ -n "$$missing" ]; then echo "ir-maps: FAIL, routed inputs missing: $$missing"; exit 1; fi; \
+	mkdir -p $(IR_DIR); \
+	python3 checks/activity.py --top-netlist $(IR_TOP_NETLIST) --tile-netlist $(IR_TILE_NETLIST) \
+	    --from-ns $(IR_FROM_NS) --length-ns $(IR_LENGTH_NS) --folder $(IR_DIR)/activity --sim "$(GATE_SIM)" \
+	    > $(IR_DIR)/activity.log 2>&1 || { grep "^ir-maps" $(IR_DIR)/activity.log \
+	    || echo "ir-maps: FAIL, no activity, see $(IR_DIR)/activity.log"; exit 1; }; \
+	LEVEL=tile DB=$(IR_TILE_DB) SPEF=$(IR_TILE_SPEF) VCD=$(IR_DIR)/activity/activity.vcd SCOPE=$(IR_SCOPE) \
+	    FROM_NS=$(IR_FROM_NS) LENGTH_NS=$(IR_LENGTH_NS) FOLDER=$(IR_DIR) THREADS=$(CHECK_THREADS) $(PNR) checks/ir_map.tcl > $(IR_DIR)/tile.log 2>&1 \
+	    || { echo "ir-maps: FAIL, the tiles' analysis stopped, see $(IR_DIR)/tile.log"; exit 1; }; \
+	LEVEL=top DB=$(IR_TOP_DB) SPEF=$(IR_TOP_SPEF) VCD=$(IR_DIR)/activity/activity.vcd SCOPE=$(IR_SCOPE) \
+	    FROM_NS=$(IR_FROM_NS) LENGTH_NS=$(IR_LENGTH_NS) TILE_LIB=$(IR_TILE_LIB) TILE_POWER=$(IR_DIR)/tile_power.txt FOLDER=$(IR_DIR) THREADS=$(CHECK_THREADS) \
+	    $(PNR) checks/ir_map.tcl > $(IR_DIR)/top.log 2>&1 \
+	    || { echo "ir-maps: FAIL, the top's analysis stopped, see $(IR_DIR)/top.log"; exit 1; }; \
+	python3 checks/ir_maps.py --folder $(IR_DIR) > $(IR_DIR)/maps.log 2>&1; status=$$?; \
+	grep "^ir-maps" $(IR_DIR)/maps.log || { echo "ir-maps: FAIL, no maps, see $(IR_DIR)/maps.log"; exit 1; }; \
+	exit $$status
+
+# Before routing: the placed databases at one activity on every net, to try
+# the analysis and the maps. It is no sign-off figure.
+IR_TRIAL_DIR = $(CHECKS)/ir_trial
+IR_TRIAL_ACTIVITY ?= 0.2
+
+ir-maps-trial:
+	@mkdir -p $(IR_TRIAL_DIR); \
+	LEVEL=tile DB=$(TILE)/place.odb SPEF= VCD= ACTIVITY=$(IR_TRIAL_ACTIVITY) SCOPE= FOLDER=$(IR_TRIAL_DIR) \
+	    THREADS=$(CHECK_THREADS) $(PNR) checks/ir_map.tcl > $(IR_TRIAL_DIR)/tile.log 2>&1 \
+	    || { echo "ir-maps: FAIL, the tiles' analysis stopped, see $(IR_TRIAL_DIR)/tile.log"; exit 1; }; \
+	LEVEL=top DB=$(TOP)/place.odb SPEF= VCD= ACTIVITY=$(IR_TRIAL_ACTIVITY) SCOPE= TILE_LIB=$(IR_TILE_LIB) \
+	    TILE_POWER=$(IR_TRIAL_DIR)/tile_power.txt FOLDER=$(IR_TRIAL_DIR) THREADS=$(CHECK_THREADS) \
+	    $(PNR) checks/ir_map.tcl > $(IR_TRIAL_DIR)/top.log 2>&1 \
+	    || { echo "ir-maps: FAIL, the top's analysis stopped, see $(IR_TRIAL_DIR)/top.log"; exit 1; }; \
+	python3 checks/ir_maps.py --folder $(IR_TRIAL_DIR) --trial "placed, activity $(IR_TRIAL_ACTIVITY) on every net" \
+	    > $(IR_TRIAL_DIR)/maps.log 2>&1; status=$$?; \
+	grep "^ir-maps" $(IR_TRIAL_DIR)/maps.log || { echo "ir-maps: FAIL, no maps, see $(IR_TRIAL_DIR)/maps.log"; exit 1; }; \
+	exit $$status
+
+# BAD INPUTS
+# Every check once on a broken copy of its input, where it must fail.
+CHECK_BAD = $(CHECKS)/bad
+BAD_TILE_NETLIST ?= $(call newest_stage_file,$(TILE),v)
+BAD_RUNS = \
+	"check-floorplan LEVEL=tile FLOORPLAN_DB=$(CHECK_BAD)/gtl_tile.faults.odb FLOORPLAN_ROUTED= FLOORPLAN_CONFIG=$(CHECK_BAD)/tile_config.tcl FLOORPLAN_SYNTH=$(TILE)/place.v" \
+	"check-floorplan LEVEL=top FLOORPLAN_DB=$(CHECK_BAD)/gtl_top.faults.odb FLOORPLAN_ROUTED=" \
+	"check-slvt LEVEL=tile SLVT_DB=$(CHECK_BAD)/gtl_tile.slvt.odb" \
+	"scan-shift LEVEL=tile SCAN_NETLIST=$(CHECK_BAD)/gtl_tile.swapped.v" \
+	"four-state LEVEL=tile FOUR_STATE_NETLIST=$(CHECK_BAD)/gtl_tile.reset_cut.v" \
+	"four-state LEVEL=top FOUR_STATE_NETLIST=$(CHECK_BAD)/gtl_top.reset_cut.v" \
+	"flat-timing-trial FLAT_SDC=$(CHECK_BAD)/gtl_top.fast.sdc" \
+	"ir-maps IR_TOP_DB=$(CHECK_BAD)/gtl_top.missing.odb" \
+	"ir-maps-trial IR_TRIAL_ACTIVITY=2.0"
+
+checks-bad:
+	@mkdir -p $(CHECK_BAD); \
+	for mode in tile slvt; do \
+	    MODE=$$mode DB=$(TILE)/place.odb OUT=$(CHECK_BAD)/gtl_tile.$${mode/tile/faults}.odb THREADS=$(CHECK_THREADS) \
+	        $(PNR) checks/break_layout.tcl > $(CHECK_BAD)/break_$$mode.log 2>&1 || exit 1; \
+	done; \
+	MODE=top DB=$(TOP)/place.odb OUT=$(CHECK_BAD)/gtl_top.faults.odb THREADS=$(CHECK_THREADS) \
+	    $(PNR) checks/break_layout.tcl > $(CHECK_BAD)/break_top.log 2>&1 || exit 1; \
+	sed -e 's/^set utilization 0.52/set utilization 0.60/' -e 's/^set aspect 1.6 /set aspect 1.3 /' \
+	    -e 's/^set signal_layers M2-M6/set signal_layers M2-M7/' flow/tile/config.tcl > $(CHECK_BAD)/tile_config.tcl; \
+	python3 checks/break_netlist.py $(BAD_TILE_NETLIST) $(CHECK_BAD)/gtl_tile.swapped.v --swap-scan-inputs 100 3000 > /dev/null; \
+	python3 checks/break_netlist.py $(TILE)/synth/gtl_tile.v $(CHECK_BAD)/gtl_tile.reset_cut.v --cut rst_n > /dev/null; \
+	python3 checks/break_netlist.py $(TOP)/synth/gtl_top.v $(CHECK_BAD)/gtl_top.reset_cut.v --cut s_axi_aresetn > /dev/null; \
+	sed 's/^set period 831.6$$/set period 600.0/' constraints/gtl_top.func.sdc > $(CHECK_BAD)/gtl_top.fast.sdc; \
+	total=0; caught=0; \
+	for run in $(BAD_RUNS); do \
+	    total=$$((total + 1)); \
+	    if $(MAKE) --no-print-directory $$run CHECKS=$(CHECK_BAD)/runs > $(CHECK_BAD)/run_$$total.log 2>&1; then \
+	        echo "NOT CAUGHT: $$run"; \
+	    else \
+	        caught=$$((caught + 1)); \
+	        echo "caught: $$(grep -E '^[a-z-]+( [a-z]+)?( trial \(.*\))?( on [^:]*)?: FAIL' $(CHECK_BAD)/run_$$total.log | tail -1)"; \
+	    fi; \
+	done; \
+	echo "checks-bad: $$caught of $$total broken inputs caught"; \
+	[ $$caught -eq $$total ]
+
+# The including Makefile keeps its own default goal.
+.DEFAULT_GOAL :=

@@ -1,0 +1,88 @@
+source flow/asap7.tcl
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+# NETLISTS
+# The tiles are linked from their own netlist, not from their timing views, so
+# that every path through a tile boundary is timed on its cells.
+foreach lib [kit_libs $corner] {
+    read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier gtl_top
+
+# PARASITICS
+for {set tile 0} {$tile < 8} {incr tile} {
+    read_spef -path u_tile_$tile $::env(TILE_SPEF)
+}
+read_spef $::env(TOP_SPEF)
+
+# A driver left without parasitics would be timed as if it had no wire. Tie
+# cells and drivers of nets with no load carry no path and are not counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set missing {}
+foreach name [lrange [split $annotation \n] 1 end] {
+    set name [string trim $name]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet -of_objects [get_ports $name]]
+    } else {
+        error "unannotated driver $name is in neither the pins nor the ports"
+    }
+    set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input"] : {}}]
+    if {[llength $loads]} {
+        lappend missing $name
+    }
+}
+if {[llength $missing]} {
+    error "[llength $missing] drivers with loads have no parasitics, first [lindex $missing 0]"
+}
+
+# CONSTRAINTS
+# Behind the clock trees the port budgets count from the mean register arrival.
+if {$::env(CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {$::env(CLOCKS) eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATE
+# The SDC sets the same, but the figure must hold at 5% whatever it says.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# REPORTS
+set report $::env(REPORT)
+file mkdir [file dirname $report]
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set summary [format "worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+set channel [open $report w]
+puts $channel "$corner: $summary"
+close $channel
+report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $report
+report_checks -path_delay max -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report
+if {$setup < 0 || $hold < 0} {
+    puts "flat-timing $corner: FAIL, $summary, see $report"
+    exit 1
+}
+puts "flat-timing $corner: PASS, $summary"

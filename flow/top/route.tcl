@@ -1,0 +1,22 @@
+set stage_corners {SS FF}
+source flow/top/setup.tcl
+read_db $build_dir/grt.odb
+source $rc_script
+estimate_parasitics -global_routing
+read_built_sdc $flow_sdc $build_dir/logs/route.sdc.log
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/route.drc.rpt -verbose 1
+
+# ROUTED REPAIR
+# Setup and hold on extracted wires, each round routed again. The kit's delay
+# cells are barred for being weak, but a hold cell needs delay, not drive: one
+# HB4 stands in for about three BUFx2.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_routed $rcx_rules $hold_margin $report_dir/route.drc.rpt
+set_dont_use [get_lib_cells $hold_cells]
+
+write_db $build_dir/route.odb
+write_def $build_dir/route.def
