@@ -1,3 +1,4 @@
+.SECONDEXPANSION:
 include tools/tools.mk
 include checks/checks.mk
 
@@ -225,3 +226,14 @@ test-early: $(TILE)/place.odb $(CI)/top_synth/gtl_top.v
 
 ci: test test-mutants tile-place tile-equiv test-early
 	$(MAKE) check-floorplan LEVEL=tile FLOORPLAN_ROUTED=
+
+# PICTURES
+# Layout pictures for the run records, cut to a 48-colour palette.
+PICTURES = runs/img/gtl_tile_place.png runs/img/gtl_tile_final.png runs/img/gtl_top_place.png runs/img/gtl_top_final.png
+
+.PHONY: pictures
+pictures: $(PICTURES)
+
+runs/img/gtl_%.png: build/gtl_$$(firstword $$(subst _, ,$$*))/reports/$$(lastword $$(subst _, ,$$*)).png
+	mkdir -p runs/img
+	magick $< -colors 48 PNG8:$@

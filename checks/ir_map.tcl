@@ -180,6 +180,6 @@ if {$level eq "top"} {
     if {$tiles != 8} {
         error "$::env(TILE_POWER) gives the power of $tiles tiles, not 8"
     }
-    puts [format "top with tiles: %.2f mW" [expr {1e3 * [total_power]}]]
+    puts [format "top's own cells: %.2f mW" [expr {1e3 * [total_power]}]]
     analyze top
 }

@@ -46,7 +46,7 @@ def drop(rail, volts, supply):
 
 
 def colour(fraction):
-    """Blue at no drop through green and yellow to red at the limit."""
+    """Blue at no drop through green and yellow to red at full scale."""
     if fraction > 1.0:
         return OVER
     stops = [(0.0, (0, 0, 200)), (0.33, (0, 200, 0)), (0.66, (230, 230, 0)), (1.0, (230, 0, 0))]
@@ -85,7 +85,7 @@ def text(pixels, x, y, label, size=2):
         x += 4 * size
 
 
-def draw(path, points, width_um, height_um, limit, boxes=()):
+def draw(path, points, width_um, height_um, full_scale, boxes=()):
     """Draws the worst scaled drop (percent) in each bin, north up, with a colour bar.
 
     boxes are (x0, y0, x1, y1, percent) areas painted whole, such as the tiles
@@ -111,7 +111,7 @@ def draw(path, points, width_um, height_um, limit, boxes=()):
             value = worst[row][column]
             if value is None:
                 continue
-            shade = colour(value / limit)
+            shade = colour(value / full_scale)
             for dy in range(zoom):
                 for dx in range(zoom):
                     pixels[(rows - 1 - row) * zoom + dy][column * zoom + dx] = shade
@@ -124,7 +124,7 @@ def draw(path, points, width_um, height_um, limit, boxes=()):
         for y in range(rows * zoom + 4, rows * zoom + 14):
             pixels[y][x] = OVER
     text(pixels, 4, rows * zoom + 18, "0")
-    label = f"{limit:.1f}%"
+    label = f"{full_scale:.1f}%"
     text(pixels, length + 4 - 8 * len(label), rows * zoom + 18, label)
     write_png(path, pixels)
 
@@ -143,6 +143,9 @@ def main():
     parser.add_argument("--supply", type=float, default=0.70)
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--limit", type=float, default=3.0)
+    # The tiles' maps run to the tile's share of the limit (0.4% at stress
+    # power), so that their pattern shows.
+    parser.add_argument("--tile-scale", type=float, default=0.5)
     parser.add_argument("--trial", default="")
     arguments = parser.parse_args()
     folder = arguments.folder
@@ -178,7 +181,7 @@ def main():
             for index, tile in enumerate(TILES):
                 inside = read_voltages(os.path.join(folder, f"tile_{index}.{rail}.csv"))
                 points = [(x, y, percent(rail, volts)) for _, x, y, volts in inside]
-                draw(os.path.join(folder, f"tile_{index}.{rail}.png"), points, *tile_size, arguments.limit)
+                draw(os.path.join(folder, f"tile_{index}.{rail}.png"), points, *tile_size, arguments.tile_scale)
                 tile_drop = max(point[2] for point in points)
                 top_cells = max((point[2] for point in own), default=0.0)
                 results.append((rail, tile, at_tile[tile], tile_drop, at_tile[tile] + tile_drop, top_cells))
