@@ -188,18 +188,18 @@ Address map
 
 Byte addresses, 16 bits. Everything not listed is unmapped.
 
-===============================  ===========  ======================================================
-address                          access       register
-===============================  ===========  ======================================================
-0x0000                           RW           ``CONTROL``: bit 0 ``run``, reset 0
-0x0004                           RO           ``INFO``: bits 7:0 ``SLOTS``, bits 15:8 number of tiles (8)
-0x0008                           RO, W clears ``CROSSINGS``: accepted starts, 32 bits, wraps
-0x000C                           RO, W clears ``INCOMPLETE``: incomplete crossings, 16 bits, saturates
-0x0010                           RO, W clears ``DROPPED``: dropped words, 16 bits, saturates
-0x0100 + 4a (a = 0 to 63)        RW           ``PRESCALE[a]``: bits 23:0 factor, no reset
-0x8000 + 0x1000t + 0x40s + 4w    RW           slot ``s`` (below ``SLOTS``) of tile ``t``, word ``w`` (0 to 7)
-0x8800 + 0x1000t + 0x10i + 4w    RW           term ``i`` (0 to 31, algorithm ``i / 4``, term ``i % 4``) of tile ``t``, word ``w`` (0 to 2)
-===============================  ===========  ======================================================
+===============================  ============  ======================================================
+address                          access        register
+===============================  ============  ======================================================
+0x0000                           RW            ``CONTROL``: bit 0 ``run``, reset 0
+0x0004                           RO            ``INFO``: bits 7:0 ``SLOTS``, bits 15:8 number of tiles (8)
+0x0008                           RO, W clears  ``CROSSINGS``: accepted starts, 32 bits, wraps
+0x000C                           RO, W clears  ``INCOMPLETE``: incomplete crossings, 16 bits, saturates
+0x0010                           RO, W clears  ``DROPPED``: dropped words, 16 bits, saturates
+0x0100 + 4a (a = 0 to 63)        RW            ``PRESCALE[a]``: bits 23:0 factor, no reset
+0x8000 + 0x1000t + 0x40s + 4w    RW            slot ``s`` (below ``SLOTS``) of tile ``t``, word ``w`` (0 to 7)
+0x8800 + 0x1000t + 0x10i + 4w    RW            term ``i`` (0 to 31, algorithm ``i / 4``, term ``i % 4``) of tile ``t``, word ``w`` (0 to 2)
+===============================  ============  ======================================================
 
 Writes to ``INFO`` are ignored with OKAY. A write with any strobe set clears a
 counter, and a write with no strobe set changes nothing. Counters are reset by
@@ -277,38 +277,38 @@ their values through it.
 Top ports
 ---------
 
-=========================  =====  ==================================================
-port                       dir    use
-=========================  =====  ==================================================
-clk                        in     core clock
-rst_n                      in     core reset, low, asynchronous
-obj_valid                  in     object word valid
-obj_type[1:0]              in     object type
-obj_data[255:0]            in     eight candidates
-ro_in[383:0]               in     readout bus from the link block
-ro_out[383:0]              out    readout bus to the readout block
-dec_valid                  out    decision valid, one cycle a crossing
-dec_final_or               out    final-OR
-dec_algo[63:0]             out    prescaled algorithm bits
-s_axi_aclk                 in     AXI clock, ``clk`` divided by two
-s_axi_aresetn              in     AXI reset, low, asynchronous
-s_axi_awvalid/awready      in/out write address handshake
-s_axi_awaddr[15:0]         in     write byte address
-s_axi_wvalid/wready        in/out write data handshake
-s_axi_wdata[31:0]          in     write data
-s_axi_wstrb[3:0]           in     byte strobes
-s_axi_bvalid/bready        out/in write response handshake
-s_axi_bresp[1:0]           out    0 OKAY, 2 SLVERR
-s_axi_arvalid/arready      in/out read address handshake
-s_axi_araddr[15:0]         in     read byte address
-s_axi_rvalid/rready        out/in read data handshake
-s_axi_rdata[31:0]          out    read data
-s_axi_rresp[1:0]           out    0 OKAY, 2 SLVERR
-scan_en                    in     scan shift enable
-test_mode                  in     test mode
-scan_in[35:0]              in     scan chains, tile ``k`` on bits ``4k+3:4k``, the top on 35:32
-scan_out[35:0]             out    scan chains
-=========================  =====  ==================================================
+=========================  ======  ==================================================
+port                       dir     use
+=========================  ======  ==================================================
+clk                        in      core clock
+rst_n                      in      core reset, low, asynchronous
+obj_valid                  in      object word valid
+obj_type[1:0]              in      object type
+obj_data[255:0]            in      eight candidates
+ro_in[383:0]               in      readout bus from the link block
+ro_out[383:0]              out     readout bus to the readout block
+dec_valid                  out     decision valid, one cycle a crossing
+dec_final_or               out     final-OR
+dec_algo[63:0]             out     prescaled algorithm bits
+s_axi_aclk                 in      AXI clock, ``clk`` divided by two
+s_axi_aresetn              in      AXI reset, low, asynchronous
+s_axi_awvalid/awready      in/out  write address handshake
+s_axi_awaddr[15:0]         in      write byte address
+s_axi_wvalid/wready        in/out  write data handshake
+s_axi_wdata[31:0]          in      write data
+s_axi_wstrb[3:0]           in      byte strobes
+s_axi_bvalid/bready        out/in  write response handshake
+s_axi_bresp[1:0]           out     0 OKAY, 2 SLVERR
+s_axi_arvalid/arready      in/out  read address handshake
+s_axi_araddr[15:0]         in      read byte address
+s_axi_rvalid/rready        out/in  read data handshake
+s_axi_rdata[31:0]          out     read data
+s_axi_rresp[1:0]           out     0 OKAY, 2 SLVERR
+scan_en                    in      scan shift enable
+test_mode                  in      test mode
+scan_in[35:0]              in      scan chains, tile ``k`` on bits ``4k+3:4k``, the top on 35:32
+scan_out[35:0]             out     scan chains
+=========================  ======  ==================================================
 
 Resets
 ------

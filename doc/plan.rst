@@ -15,12 +15,12 @@ the power grid and the budgets behind them.
 Structure
 ---------
 
-================  =======  ==================  ==============================
-level             module   copies              planned cells
-================  =======  ==================  ==============================
-tile              gtl_tile 8, hardened once    27,000
-top               gtl_top  1                   17,000 of its own
-================  =======  ==================  ==============================
+================  ========  ==================  ==============================
+level             module    copies              planned cells
+================  ========  ==================  ==============================
+tile              gtl_tile  8, hardened once    27,000
+top               gtl_top   1                   17,000 of its own
+================  ========  ==================  ==============================
 
 Tile ``k`` is instance ``u_tile_k`` and sits in row ``k / 4`` (row 0 is the
 north row) and column ``k % 4`` (column 0 is the west column). Every tile holds

@@ -2,11 +2,21 @@ Runs
 ====
 
 Each run that decided something has a record here. Slack is at the slow
-corner with 5% derate and 25 ps setup uncertainty. Placement runs have ideal
-clocks.
+corner with 5% derate and 25 ps setup uncertainty, and hold at the fast corner.
+Placement runs have ideal clocks, routed runs give sign-off's figures. The
+pictures in ``img/`` are made by ``make pictures`` from the flow's reports.
 
-=====  ====================  =======  ========  =========  ========  =========  =====  ===========
-run    stage reached         commit   WNS (ps)  TNS (ps)   hold (ps)  overflow   DRC    area (um2)
-=====  ====================  =======  ========  =========  ========  =========  =====  ===========
-r01    tile synthesis x 4    f195009  +5.7      0          n/a       n/a        n/a    3,890 (15)
-=====  ====================  =======  ========  =========  ========  =========  =====  ===========
+=======  ======================  =======  ========  ========  =========  ========  ===  ==========
+run      stage reached           commit   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)
+=======  ======================  =======  ========  ========  =========  ========  ===  ==========
+r01      tile synthesis x 4      f195009  +5.7      0         n/a        n/a       n/a  3,890
+r02      placement, both levels  dd3fec6  +42.0     0         +12.3      n/a       n/a  4,546
+r03 A    tile GDS, 16 slots      f195009  +27.0     0         +9.7       0         0    4,997
+r03 B    tile GDS, 15 slots      2521318  +34.8     0         +5.0       0         0    4,781
+r03 C    tile GDS, 5.4 um grid   6c8167e  +29.3     0         +6.2       0         0    4,838
+r04      tile sign-off, PASS     6c8167e  +29.3     0         +6.2       0         0    4,806
+=======  ======================  =======  ========  ========  =========  ========  ===  ==========
+
+Runs r01 to r03 B used flow scripts that were committed later, in 6c8167e; the
+commit named for them is that of their RTL. Areas are cell areas. r01 gives
+the 15-slot estimate before placement, and r02 the tile at 16 slots.
