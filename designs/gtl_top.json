@@ -34,7 +34,7 @@
     "files": ["tb/gtl_top_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 5,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=link_errors",
@@ -43,12 +43,15 @@
       "+test=run_control",
       "+test=reset_traffic",
       "+test=reset_sweep",
-      "+test=reset_phases"
+      "+test=reset_phases",
+      "+test=tile_menus",
+      "+test=prescale_count",
+      "+test=factor_writes"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/gtl_top_model.py",
-  "macros": [],
+  "macros": ["gtl_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/top/config.tcl", "sdc": ["constraints/gtl_top.func.sdc"]},
   "goal": null,

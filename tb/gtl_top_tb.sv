@@ -2,7 +2,7 @@ module gtl_top_tb;
   import gtl_pkg::*;
 
   localparam int LATENCY = 11 + SLOTS;              // e/gamma word to dec_valid
-  localparam int DEPTH = 1 << 14;                   // vector records
+  localparam int DEPTH = 1 << 15;                   // vector records
   localparam int RECORD = 320;
   localparam int WATCHDOG_CYCLES = 20_000;          // past the last planned cycle
   localparam int RESPONSE_TIMEOUT = 800;            // clk cycles from launch to response
@@ -200,6 +200,7 @@ module gtl_top_tb;
   int any_low_cycle = 0;
   int first_release = -1;
   int axi_reset_edges = -2;                         // the first reset also clears the synchronizer
+  int axi_settle = 0;                               // AXI edges left before the slave leaves reset
   logic core_history [8];
 
   // ERRORS
@@ -232,6 +233,8 @@ module gtl_top_tb;
       axi_reset_active = !level;
       if (!level)
         axi_reset_edges = 0;
+      else
+        axi_settle = 3;
     end
     any_low_cycle = cycle;
   endtask
@@ -512,15 +515,27 @@ module gtl_top_tb;
     end
   endtask
 
+  function automatic bit axi_outputs_idle();
+    return !(s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid
+             || s_axi_bresp != 0 || s_axi_rresp != 0 || s_axi_rdata != 0);
+  endfunction
+
   task automatic axi_sample();
     bit hand_write;
     bit hand_read;
     if (axi_reset_active) begin
       axi_reset_edges++;
-      if (axi_reset_edges >= 2 && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid
-                                   || s_axi_bresp != 0 || s_axi_rresp != 0 || s_axi_rdata != 0))
+      if (axi_reset_edges >= 2 && !axi_outputs_idle())
         fail("AXI outputs not 0 in the AXI reset");
       return;
+    end
+
+    // The two-flop synchronizer holds the slave in reset at the first two AXI edges after s_axi_aresetn
+    // rises, so the outputs seen at the first three edges are still those of the reset.
+    if (axi_settle > 0) begin
+      axi_settle--;
+      if (!axi_outputs_idle())
+        fail($sformatf("AXI outputs not 0 at AXI edge %0d after the AXI reset release", 3 - axi_settle));
     end
 
     if (s_axi_awready !== s_axi_wready)
@@ -531,7 +546,11 @@ module gtl_top_tb;
       fail("ARREADY before ARVALID was seen");
     if ((s_axi_awready || s_axi_arready) && outstanding)
       fail("READY while a transfer is outstanding");
-    if ((s_axi_awready || s_axi_wready || s_axi_arready) && cycle >= 2 && core_history[(cycle - 2) % 8] === 1'b0)
+    // The core domain leaves reset at the second clk edge after rst_n rises, and the slave sees that at its
+    // next edge, so rst_n must be high at the edge that raised READY and at the two before it.
+    if ((s_axi_awready || s_axi_wready || s_axi_arready) && cycle >= 4
+        && (core_history[(cycle - 2) % 8] === 1'b0 || core_history[(cycle - 3) % 8] === 1'b0
+            || core_history[(cycle - 4) % 8] === 1'b0))
       fail("READY while the core is in reset");
 
     hand_write = channel[WRITE].busy && !channel[WRITE].accepted && s_axi_awvalid && s_axi_wvalid

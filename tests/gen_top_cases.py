@@ -23,7 +23,9 @@ RESET_CORE, RESET_AXI = 1, 2
 MARK_STREAM_START, MARK_STREAM_END = 1, 2
 FLAG_TOGETHER, FLAG_ON_TIME = 1, 2
 RECORD_BITS = 320
-MOST_RECORDS = 1 << 14                 # the bench's vector depth
+MOST_RECORDS = 1 << 15                 # the bench's vector depth
+COUNT_HALF = 1 << 12                   # the prescale count carries from its low half at this many fires
+FACTOR_LEADS = range(3, 11)            # launch of a factor write ahead of the decision that it straddles
 
 # TIMING, in clk cycles
 ACCEPT = 4                             # valids driven to handshake
@@ -103,6 +105,7 @@ class Command:
     handshake: tuple = (0, 0)
     response: tuple = (0, 0)
     on_time: bool = True
+    straddles: bool = False            # a factor write that gives its fire one outcome on either side of it
     core_touched: bool = False
     axi_abandoned: bool = False
     abandoned_at: int = 0
@@ -454,7 +457,8 @@ class Case:
                     known[address] = known.get(address, 0) | command.strobe
                     if kind == "prescale":
                         uncertain_algorithms.discard(target[1])
-                        prescale_windows.append(command.window)
+                        if not command.straddles:
+                            prescale_windows.append(command.window)
                         if model.run and model.factors[target[1]]:
                             check_configured(cycle)
                     else:
@@ -656,6 +660,177 @@ def random_terms(rng, slots):
         terms.append(pack_term(enable=int(rng.random() < 0.8), require=require, veto=veto))
     terms[0][0] = 1
     return terms
+
+
+# TILE MENUS
+# Every tile gets a menu of its own with conditions of every kind, each drawn again until it is true in
+# 15% to 85% of the sampled crossings, so that a wrong condition or term shows at dec_algo.
+MENU_KINDS = ("single", "single_wrap", "single_around", "single_charge", "pair_opposite", "pair_like",
+              "pair_deta", "pair_dphi", "pair_wrap", "pair_any", "triple_opposite", "triple_like",
+              "triple_any", "triple_opposite", "never")
+FIRING = (0.15, 0.85)
+MENU_SAMPLES = 120
+MENU_DRAWS = 40
+MENU_CROSSINGS = 600                   # with every factor at 1
+PRESCALED_CROSSINGS = 90
+
+
+def menu_candidate(rng, centre, sign=None, spread=12):
+    return encode_candidate(et=rng.randint(1, 400), eta=max(-128, min(127, centre + rng.randint(-spread, spread))),
+                            phi=rng.randint(0, 143), charge_valid=1 if sign is not None else int(rng.random() < 0.85),
+                            sign=rng.randint(0, 1) if sign is None else sign,
+                            quality=rng.randint(0, 3), isolation=rng.randint(0, 3))
+
+
+def menu_word(rng):
+    style = rng.choices(("sparse", "pair", "full", "like", "one_off", "spread", "empty"),
+                        weights=(5, 7, 3, 2, 2, 1, 1))[0]
+    candidates = [0] * 8
+    if style == "empty":
+        return 0
+    if style == "pair":
+        # Two candidates alone, so that their own pair cuts decide. The eta difference is drawn on three
+        # scales to set the high bits of the 9-bit difference too.
+        first, second = rng.sample(range(8), 2)
+        difference = rng.choice((rng.randint(0, 15), rng.randint(16, 63), rng.randint(64, 255)))
+        low = rng.randint(-128, 127 - difference)
+        ends = [low, low + difference]
+        rng.shuffle(ends)
+        candidates[first] = menu_candidate(rng, ends[0], spread=0)
+        candidates[second] = menu_candidate(rng, ends[1], spread=0)
+        return pack_candidates(candidates)
+    centre = rng.randint(-60, 60)
+    present = rng.sample(range(8), rng.randint(1, 4)) if style == "sparse" else range(8)
+    sign, odd = rng.randint(0, 1), rng.randrange(8)
+    for index in present:
+        if style == "like":
+            candidates[index] = menu_candidate(rng, centre, sign)
+        elif style == "one_off":
+            candidates[index] = menu_candidate(rng, centre, sign ^ (index == odd))
+        elif style == "spread":
+            candidates[index] = menu_candidate(rng, rng.randint(-128, 127))
+        else:
+            candidates[index] = menu_candidate(rng, centre)
+    return pack_candidates(candidates)
+
+
+def menu_requirement(rng, phi, loose):
+    if phi == "around":
+        # phi_lo one above an even phi_hi: the window wraps and takes every bin
+        high = 2 * rng.randint(0, 71)
+        low = high + 1
+    elif phi == "wrap":
+        low = rng.randint(40, 143)
+        high = rng.randint(0, min(low - 1, 100))
+    else:
+        low = rng.randint(0, 30 if loose else 110)
+        high = rng.randint(max(low, 110 if loose else 0), 143)
+    eta_min = rng.randint(-128, -40 if loose else 10)
+    return {"et_min": rng.randint(1, 40 if loose else 250), "charge_req": rng.choice((0, 0, 0, 1, 2, 3)),
+            "lut": rng.getrandbits(16) | rng.getrandbits(16) | rng.getrandbits(16),
+            "eta_min": eta_min, "eta_max": rng.randint(max(eta_min, 40 if loose else -10), 127),
+            "phi_lo": low, "phi_hi": high}
+
+
+def menu_slot(rng, kind):
+    size, _, flavour = kind.partition("_")
+    count = {"single": 1, "pair": 2, "triple": 3, "never": 1}[size]
+    corr = {"opposite": 2, "like": 1}.get(flavour, rng.choice((0, 3)))
+    phi = flavour if flavour in ("wrap", "around") else rng.choice(("plain", "plain", "wrap", "around"))
+    deta = (rng.randint(0, 3), rng.randint(30, 255))
+    dphi = (rng.randint(0, 5), rng.randint(40, 255))
+    if flavour == "deta" or count > 1 and rng.random() < 0.5:
+        low = rng.choice((rng.randint(0, 12), rng.randint(12, 60), rng.randint(60, 200)))
+        deta = (low, min(255, low + rng.randint(0, low // 2 + 6)))
+    if flavour == "dphi" or count > 1 and rng.random() < 0.5:
+        low = rng.randint(0, 60)
+        dphi = (low, low + rng.randint(0, 25))
+    loose = count == 3 or size == "never" or flavour in ("deta", "dphi")
+    requirements = [menu_requirement(rng, phi if index == 0 else rng.choice(("plain", "wrap", "around")), loose)
+                    for index in range(3)]
+    if flavour == "charge":
+        requirements[0]["charge_req"] = rng.randint(1, 3)
+    words = pack_slot(type=rng.randint(0, 2), count=count, corr=corr, deta_min=deta[0], deta_max=deta[1],
+                      dphi_min=dphi[0], dphi_max=dphi[1], req=requirements)
+    if size == "never":
+        words[0] = rng.choice((words[0] & ~1, words[0] & ~(3 << 3), words[0] | 3 << 1))
+    # bits that are not stored
+    words[0] |= rng.getrandbits(25) << 7
+    for word in (2, 4, 6):
+        words[word] |= rng.getrandbits(4) << 28
+    return words
+
+
+def menu_terms(rng, slots):
+    terms = []
+    for _ in range(4):
+        require = 0
+        for _ in range(rng.randint(1, 2)):
+            require |= 1 << rng.randrange(slots)
+        veto = (1 << rng.randrange(slots)) & ~require if rng.random() < 0.85 else 0
+        unstored = ~((1 << slots) - 1) & 0xFFFFFFFF
+        terms.append([int(rng.random() < 0.92) | rng.getrandbits(31) << 1,
+                      require | rng.getrandbits(32) & unstored, veto | rng.getrandbits(32) & unstored])
+    return terms
+
+
+def closest(draws, share):
+    """Draws until one is true in an accepted share of the samples, else the one nearest half."""
+    best = None
+    for _ in range(MENU_DRAWS):
+        item = draws()
+        value = share(item)
+        if best is None or abs(value - 0.5) < abs(best[0] - 0.5):
+            best = (value, item)
+        if FIRING[0] <= value <= FIRING[1]:
+            break
+    return best[1]
+
+
+def slot_share(words, samples):
+    return sum(gtl_model.slot_condition(words, objects) for objects in samples) / len(samples)
+
+
+def algorithm_share(algorithm, group, conditions, slots):
+    words = [[0, 0, 0]] * (4 * algorithm) + group + [[0, 0, 0]] * (28 - 4 * algorithm)
+    return sum(gtl_model.algorithm_bits(bits, words, slots) >> algorithm & 1 for bits in conditions) / len(conditions)
+
+
+def menu_for_tile(rng, slots, samples):
+    kinds = (list(MENU_KINDS) * 2)[:slots]
+    rng.shuffle(kinds)
+    slot_words = []
+    for kind in kinds:
+        if kind == "never":
+            slot_words.append(menu_slot(rng, kind))
+        else:
+            slot_words.append(closest(lambda: menu_slot(rng, kind), lambda words: slot_share(words, samples)))
+
+    conditions = [gtl_model.condition_bits(slot_words, objects) for objects in samples]
+    term_words = []
+    for algorithm in range(8):
+        term_words += closest(lambda: menu_terms(rng, slots),
+                              lambda group: algorithm_share(algorithm, group, conditions, slots))
+    return slot_words, term_words
+
+
+STROBE_SPLITS = ((0b0011, 0b1100), (0b0101, 0b1010), (0b1001, 0b0110))
+
+
+def load_word(case, address, value, turn):
+    """The complement, then the value in two halves of the bytes, each write read back.
+
+    Every stored bit is read at both levels, and every byte is left unstrobed once while its data differs.
+    """
+    first, second = STROBE_SPLITS[turn % 3]
+    if turn // 3 % 2:
+        first, second = second, first
+    case.write(address, value ^ 0xFFFFFFFF)
+    case.read(address)
+    case.write(address, value, strobe=first)
+    case.read(address)
+    case.write(address, value ^ top.byte_mask(first), strobe=second)
+    case.read(address)
 
 
 # CASES
@@ -1115,6 +1290,104 @@ def reset_phases(slots, seed):
     return case
 
 
+def tile_menus(slots, seed):
+    case = Case("tile_menus", slots, seed)
+    rng = case.rng
+    objects = [[menu_word(rng) for _ in range(3)] for _ in range(MENU_CROSSINGS + PRESCALED_CROSSINGS)]
+    menus = [menu_for_tile(rng, slots, objects[:MENU_SAMPLES]) for _ in range(top.TILES)]
+    start_case(case)
+
+    # load through partial writes
+    for tile, (slot_words, term_words) in enumerate(menus):
+        for slot, words in enumerate(slot_words):
+            for word, value in enumerate(words):
+                load_word(case, top.slot_address(tile, slot, word), value, tile + slot + word)
+        for term, words in enumerate(term_words):
+            for word, value in enumerate(words):
+                load_word(case, top.term_address(tile, term, word), value, tile + term + word)
+    load_factors(case, {algorithm: 1 for algorithm in range(top.ALGORITHMS)})
+    run = case.set_run(1)
+
+    # every algorithm bit as it is
+    starts = case.stream(run.response[1] + 5, MENU_CROSSINGS, lambda index: objects[index])
+
+    # every algorithm prescaled
+    case.cursor = starts[-1] + case.latency + 4
+    case.run_writes([0])
+    load_factors(case, {algorithm: rng.randint(2, 5) for algorithm in range(top.ALGORITHMS)})
+    run = case.set_run(1)
+    starts = case.stream(run.response[1] + 5, PRESCALED_CROSSINGS, lambda index: objects[MENU_CROSSINGS + index])
+    case.cursor = starts[-1] + case.latency + 10
+    for address in (top.CROSSINGS, top.INCOMPLETE, top.DROPPED):
+        case.read(address)
+    return case
+
+
+def prescale_count(slots, seed):
+    case = Case("prescale_count", slots, seed, idle_zero=True)
+    start_case(case)
+    for tile in range(top.TILES):
+        for algorithm in range(8):
+            load_terms(case, tile, algorithm, [always_term()])
+
+    # Factors from just below to well above 4,096 pass once each, so that every count carries into its
+    # high half. The last eight are never reached.
+    factors = {algorithm: COUNT_HALF - 6 + algorithm for algorithm in range(56)}
+    beyond = (0x002000, 0x001FFF, 0x010000, 0x0FF000, 0x100000, 0x800001, 0xFFF000, top.FACTOR_MASK)
+    factors.update({56 + index: factor for index, factor in enumerate(beyond)})
+    load_factors(case, factors)
+    run = case.set_run(1)
+    starts = case.stream(run.response[1] + 5, factors[55] + 4, lambda index: [0, 0, 0])
+    case.cursor = starts[-1] + case.latency + 10
+    for address in (top.CROSSINGS, top.prescale_address(0), top.prescale_address(63)):
+        case.read(address)
+    return case
+
+
+def factor_writes(slots, seed):
+    case = Case("factor_writes", slots, seed, idle_zero=True)
+    start_case(case)
+    for tile in range(top.TILES):
+        for algorithm in range(8):
+            load_terms(case, tile, algorithm, [always_term()])
+    load_factors(case, {})
+    run = case.set_run(1)
+
+    # Crossings 31 cycles apart put decisions on both phases of axi_clk, so that writes launched on axi_clk
+    # edges can land in every cycle around a fire. Each algorithm in turn gets factor 1 written in each of
+    # those cycles, then 4,096, so that its fire passes or is blocked whichever factor write it sees.
+    spacing = SPACING + 1
+    starts = [run.response[1] + 5 + spacing * index for index in range(20 * top.ALGORITHMS)]
+    for start in starts:
+        case.crossing(start, [0, 0, 0])
+    crossing = 0
+    for algorithm in range(top.ALGORITHMS):
+        address = top.prescale_address(algorithm)
+        for factor in (1, COUNT_HALF):
+            case.write(address, factor, at=case.place(1, starts[crossing]))
+            leads = list(FACTOR_LEADS)
+            while leads:
+                decision = starts[crossing] + case.latency
+                lead = next((lead for lead in leads if (decision - lead) % 2 == 0
+                             and decision - lead >= case.master_free), None)
+                if lead is not None:
+                    leads.remove(lead)
+                    case.write(address, factor, at=decision - lead, straddles=True)
+                crossing += 1
+
+    # A write with no strobe set between the first and second fire after factor 3 must leave the count at 1.
+    for algorithm in range(top.ALGORITHMS):
+        for factor, strobe in ((3, 0xF), (0, 0)):
+            launch = case.place(1, starts[crossing])
+            case.write(top.prescale_address(algorithm), factor, strobe=strobe, at=launch)
+            crossing = next(index for index, start in enumerate(starts) if start > launch)
+    crossing += 3
+    trim(case, starts[crossing] - 1)
+    case.cursor = starts[crossing - 1] + case.latency + 10
+    case.read(top.CROSSINGS)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "link_errors": link_errors,
@@ -1124,6 +1397,9 @@ BUILDERS = {
     "reset_traffic": reset_traffic,
     "reset_sweep": reset_sweep,
     "reset_phases": reset_phases,
+    "tile_menus": tile_menus,
+    "prescale_count": prescale_count,
+    "factor_writes": factor_writes,
 }
 
 
