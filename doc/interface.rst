@@ -341,4 +341,5 @@ domain see the reset on at least one of its own edges.
   crossing, even less than 30 cycles after a start made before the reset.
   Words in the first 8 cycles after ``rst_n`` rises may be ignored, and later
   words are handled normally. A crossing cut by the reset gives no
-  ``dec_valid``. Each tile leaves reset one cycle after the top's own logic.
+  ``dec_valid``. The tiles and the top's own core logic leave reset together,
+  one cycle after the synchronizer.

@@ -65,12 +65,17 @@ module gtl_top (
     .rst_n_sync (axi_rst_n)
   );
 
-  // Each tile gets its own copy of the core reset, placed beside it. The
-  // copies are equal, so keep stops synthesis from joining them.
+  // Each tile gets its own copy of the core reset, placed beside it, and the
+  // top's own core logic one more. The raw port clears the synchronizer
+  // asynchronously, so only flops may follow it; a clock gate's enable that
+  // includes the reset must see a registered copy. The copies are equal, so
+  // keep stops synthesis from joining them.
   (* keep *) logic [7:0] tile_rst_n_q;
+  (* keep *) logic       top_rst_n_q;
 
   always_ff @(posedge clk) begin
     tile_rst_n_q <= {8{core_rst_n}};
+    top_rst_n_q <= core_rst_n;
   end
 
   // OBJECT INPUT AND LINK CHECKER
@@ -84,7 +89,7 @@ module gtl_top (
 
   gtl_object_input u_object_input (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (top_rst_n_q),
     .scan_en           (scan_en),
     .obj_valid         (obj_valid),
     .obj_type          (obj_type),
@@ -163,7 +168,7 @@ module gtl_top (
 
   gtl_config_bus u_config_bus (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (top_rst_n_q),
     .axi_rst_n          (axi_rst_n),
     .request_toggle     (request_toggle),
     .request_write      (request_write),
@@ -196,7 +201,7 @@ module gtl_top (
 
   gtl_prescaler u_prescaler (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (top_rst_n_q),
     .scan_en      (scan_en),
     .alg_bits     (alg_bits),
     .advance      (advance),
@@ -211,7 +216,7 @@ module gtl_top (
   // FINAL-OR AND DECISION
   gtl_final_or u_final_or (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (top_rst_n_q),
     .run               (run),
     .crossing_start    (crossing_start),
     .crossing_complete (crossing_complete),
@@ -412,7 +417,7 @@ module gtl_top (
   // Decision timing comes from the crossing line in the final-OR, not from
   // alg_valid, so the tiles' latency is checked here in simulation.
   always @(posedge clk) begin
-    if (core_rst_n && (tile_rst_n_q == 8'hFF) && !scan_en && !test_mode) begin
+    if (top_rst_n_q && (tile_rst_n_q == 8'hFF) && !scan_en && !test_mode) begin
       assert (alg_valid == {8{alg_due}})
         else $error("alg_valid %b does not match the expected crossing %b", alg_valid, alg_due);
     end
