@@ -164,8 +164,20 @@ Partition budgets
 
 The tile's ports are driven by the top's registers in the north strip and
 captured by them, up to about 450 um away for the far corner of a row-1 tile.
-The tile's func budgets follow from that distance and are given in the tile's
-sign-off configuration and its constraints.
+Budgets count from the mean clock arrival at the tile's registers.
+
+=============================  ===========  ============  =====================================================
+ports                          input delay  output delay  reason
+=============================  ===========  ============  =====================================================
+rst_n, obj_*, cfg_*            60%          n/a           clock-to-output (95 ps), 450 um of buffered wire (250 ps), the eight-way broadcast
+cfg_rdata, alg_*               n/a          40%           450 um back to the north strip, the read-back mux, setup
+ro_in, ro_out                  50.5%        50.5%         the two halves make one period and 8 ps for the 12 um channel
+scan_in, scan_out              60%          60%           the top's south pins keep 40% and its own wire takes 20% more
+scan_en, test_mode             40%          n/a           held constant in both sign-off modes
+=============================  ===========  ============  =====================================================
+
+The inputs are registered at the tile's ports and the outputs come from
+registers, so each side keeps 40% or more of the period for its own wire.
 
 Power
 -----
@@ -203,3 +215,21 @@ chains. Clock gates are the kit's ICG cells behind ``gtl_clock_gate``, with
 their test enable on ``scan_en``: one per configuration bank and per
 algorithm-network bank, one per object word, one for the engine pipeline while
 idle, and the prescale factor banks in the top.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 438f14a. The tile and the
+top passed their benches, coverage and mutation checks on it, and the tile
+passed its whole sign-off. A later RTL change needs a reason from a sign-off
+report, a review finding or a failing test, named in its commit.
+
+The outline at the 52% starting utilization of the tile, from the frozen RTL
+at 15 slots:
+
+=========  ===================  ===========
+outline    size (um)            area (um2)
+=========  ===================  ===========
+tile die   117.504 x 74.520     8,756.4
+top die    525.744 x 196.560    103,340.2
+=========  ===================  ===========
