@@ -9,6 +9,13 @@ proc tree_options {max_skew} {
     list -max_skew $max_skew
 }
 
+# PORT BUFFERS
+# Repairs may otherwise take out a port's buffer where logic can stand in its
+# place, and sign-off wants a buffer at every port that switches.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
+
 # REPAIR
 # Repair may buy speed with area at the given rate, and closes every endpoint
 # within reach where the worst cannot be met.
@@ -28,4 +35,12 @@ proc repair_routed {rules hold_margin drc_report} {
 # ROUTING CHECK
 proc check_routing {drc_report} {
     detailed_route -check_only -output_drc $drc_report
+}
+
+# ROUTED TREE
+# Evens out the routed tree where routing spread it, rerouting and extracting
+# each round, and keeps a round only if skew falls.
+proc even_tree {max_skew rules drc_report} {
+    repair_clock_tree -max_skew $max_skew -judge_by skew -extract_args [list -ext_model_file $rules] \
+        -route_args [list -output_drc $drc_report]
 }
