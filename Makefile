@@ -137,7 +137,7 @@ $(TOP)/synth/gtl_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/views/gtl_tile
 	BLOCKS=gtl_tile BLOCK_LIBS=$(TILE)/views/gtl_tile.SS.lib \
 	    $(SYNTH) gtl_top constraints/gtl_top.flow.sdc $(TOP)/synth $(RTL) 2>&1 | tee $(TOP)/logs/synth.log
 
-$(TOP)/floorplan.odb: $(TOP)/synth/gtl_top.v $(TOP_SETUP) $(TILE)/views/gtl_tile.lef flow/pins.tcl flow/top/floorplan.tcl flow/tile/scan_swap.tcl flow/top/pins.tcl flow/top/pdn.tcl
+$(TOP)/floorplan.odb: $(TOP)/synth/gtl_top.v $(TOP_SETUP) $(TILE)/views/gtl_tile.lef flow/pins.tcl flow/top/floorplan.tcl flow/tile/scan_swap.tcl flow/top/reset_bypass.tcl flow/top/pins.tcl flow/top/pdn.tcl
 	$(PNR) flow/top/floorplan.tcl 2>&1 | tee $(TOP)/logs/floorplan.log
 
 $(TOP)/place.odb: $(TOP)/floorplan.odb $(TOP_SETUP) flow/top/place.tcl flow/top/scan_stitch.tcl
@@ -214,15 +214,11 @@ test-mutants:
 	signoff run signoff/gtl_tile.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/mutants_tile
 	signoff run signoff/gtl_top.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/mutants_top
 
-# The top is judged early on a netlist synthesized with the tile as a black
-# box, so that CI needs no routed tile.
-$(CI)/top_synth/gtl_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl
-	mkdir -p $(CI)
-	BLOCKS=gtl_tile BLOCK_LIBS= $(SYNTH) gtl_top constraints/gtl_top.flow.sdc $(CI)/top_synth $(RTL) > $(CI)/top_synth.log 2>&1
-
-test-early: $(TILE)/place.odb $(CI)/top_synth/gtl_top.v
+# The top is judged early on its synthesized netlist, with the views of the
+# tile that the same run builds.
+test-early: $(TILE)/place.odb $(TILE_VIEWS) $(TILE)/final.gds $(TOP)/synth/gtl_top.v
 	signoff run signoff/gtl_tile.toml --early $(TILE)/place.def -j $(SIGNOFF_JOBS) --out $(CI)/early_tile
-	signoff run signoff/gtl_top.toml --early $(CI)/top_synth/gtl_top.v -j $(SIGNOFF_JOBS) --out $(CI)/early_top
+	signoff run signoff/gtl_top.toml --early $(TOP)/synth/gtl_top.v -j $(SIGNOFF_JOBS) --out $(CI)/early_top
 
 ci: test test-mutants tile-place tile-equiv test-early
 	$(MAKE) check-floorplan LEVEL=tile FLOORPLAN_ROUTED=

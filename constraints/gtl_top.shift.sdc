@@ -29,3 +29,9 @@ set_input_delay {*}$outside -max [expr {0.40 * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.40 * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# RESETS
+# Both resets stay asynchronous in shift, and the tester holds them released
+# through the shift, so the ports keep a bound and no removal check.
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
+set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

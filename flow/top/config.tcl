@@ -47,7 +47,9 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.55
-set broadcast_width 240.0            ;# middle of the north strip, for registers that feed every tile
+set broadcast_centre 0.4            ;# share of the die width, for registers that feed every tile
+set broadcast_width 240.0
+set broadcast_height 14.0           ;# upper part of the strip
 set broadcast_pitch 4.0             ;# um of that width a register
 
 # SCAN
@@ -59,6 +61,7 @@ set chain_sweep_height 2.16
 
 # CLOCK TREE
 set cts_max_skew 60
+set routed_max_skew 40              ;# ps, the routed tree evened out to this
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set root_delay_cell BUFx2_ASAP7_75t_L      ;# the tree's own threshold, so that SS and FF scale alike
@@ -71,12 +74,7 @@ set hold_margin 10.0                ;# ps, for extraction that differs from sign
 set hold_cells {*/HB*_ASAP7_75t_R}
 
 # ROUTE AND FILL
-set fill_cells {}
-foreach vt {R L SL} {
-    foreach cell {FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill_cells ${cell}_ASAP7_75t_$vt
-    }
-}
+set fill_cells [lmap vt {R L SL} { string cat FILLERxp5_ASAP7_75t_ $vt }]
 set rcx_rules $platform/rcx_patterns.rules
 
 # CLOCK CHECKS

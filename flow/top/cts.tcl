@@ -23,8 +23,8 @@ read_built_sdc $flow_sdc $build_dir/logs/cts.sdc.log
 # The AXI tree has about a fiftieth of the core tree's sinks and comes out far
 # shorter. Buffers at its root bring its mean arrival up to the core tree's at
 # FF, so that AXI-to-core paths meet hold without a delay chain on every bit.
-# The core tree has more wire, which does not scale with the corner, so at SS
-# the AXI tree then ends some 30 ps late, which those paths' setup absorbs.
+# The core tree has more wire, which does not scale with the corner, so the
+# two meet exactly at one corner only, and FF is where hold is judged.
 proc arrival_gap {} {
     expr {[mean_clock_arrival clk $::root_delay_corner] - [mean_clock_arrival axi_clk $::root_delay_corner]}
 }

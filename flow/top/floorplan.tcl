@@ -17,6 +17,9 @@ set_dont_use $dont_use
 # stay off the chains.
 source flow/tile/scan_swap.tcl
 
+# RESET BYPASS
+source flow/top/reset_bypass.tcl
+
 # OUTLINE
 # Two rows of four tiles between the strips, the steps on the track grid.
 set tile_master [[ord::get_db] findMaster gtl_tile]

@@ -26,24 +26,33 @@ spread_pins [list $axi_bits] 0 $north_layer $die_height [expr {$centre + 10}] [e
 # SOUTH EDGE
 # A tile's scan pins sit at its north-east corner, so each column's chains
 # leave the die under the channel east of that column (the east strip for the
-# last column) and run down it. The top's own chains and the scan controls
-# take the west strip.
+# last column) and run down it. The top's own chains start low in the strips
+# and end in the north strip, so each leaves beside its band: the west band's
+# chain and the scan controls in the west strip, the middle band's in the
+# middle channel, the AXI chain in the next channel and the east band's in the
+# east strip.
 set scan_in [bus_bits scan_in]
 set scan_out [bus_bits scan_out]
+proc chain_ports {chain} {
+    list [lindex $::scan_in $chain] [lindex $::scan_out $chain]
+}
 set tile_left [ord::dbu_to_microns [lindex [[[ord::get_db_block] findInst u_tile_0] getLocation] 0]]
 set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set top_chains {0 {} 1 33 2 35 3 34}
 for {set column 0} {$column < 4} {incr column} {
     set ports {}
     foreach tile [list $column [expr {$column + 4}]] {
         lappend ports {*}[lrange $scan_in [expr {4 * $tile}] [expr {4 * $tile + 3}]] \
             {*}[lrange $scan_out [expr {4 * $tile}] [expr {4 * $tile + 3}]]
     }
+    foreach chain [dict get $top_chains $column] {
+        lappend ports {*}[chain_ports $chain]
+    }
     set from [expr {$tile_left + $column * $column_step + $tile_width}]
     set to [expr {$column < 3 ? $from + $column_step - $tile_width : $die_width - $core_margin}]
     spread_pins [list $ports] 0 $south_layer 0 $from $to
 }
-set top_ports [concat scan_en test_mode [lrange $scan_in 32 35] [lrange $scan_out 32 35]]
-spread_pins [list $top_ports] 0 $south_layer 0 $core_margin $tile_left
+spread_pins [list [concat scan_en test_mode [chain_ports 32]]] 0 $south_layer 0 $core_margin $tile_left
 
 # READOUT BANDS
 # Each row's readout pins sit at the heights of its tiles' readout pins, so that

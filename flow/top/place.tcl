@@ -6,11 +6,13 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # BROADCAST REGISTERS
-# A register that feeds all eight tiles starts in the middle of the north
-# strip, held there through global placement. Its net spans the die either
-# way, but from the middle the farthest tile pin (the south-east tile) comes
-# some 150 um closer, and that path sets the period. A placement region does
-# not serve here: the placer fences the rest of the logic out of it.
+# A register that feeds all eight tiles is held east of the object inputs
+# through global placement. Placed freely these registers gather at the west
+# end, and the path to the south-east tile, some 450 um away, sets the period.
+# In the middle of the strip the path from the input registers sets it
+# instead, so the block sits between. The registers keep to the upper part of
+# the strip, clear of the wires into the tiles' pins. A placement region does
+# not serve: the placer fences the rest of the logic out of it.
 proc tile_loads {net depth} {
     set tiles {}
     foreach iterm [$net getITerms] {
@@ -46,9 +48,9 @@ foreach inst [$block getInsts] {
     }
 }
 set die [$block getDieArea]
-set middle [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
-set strip_bottom [expr {[ord::dbu_to_microns [[[$block findInst u_tile_0] getBBox] yMax]] + $tile_halo}]
+set centre [ord::dbu_to_microns [expr {round([$die xMin] + $broadcast_centre * ([$die xMax] - [$die xMin]))}]]
 set strip_top [expr {[ord::dbu_to_microns [$die yMax]] - $core_margin}]
+set strip_bottom [expr {$strip_top - $broadcast_height}]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
@@ -57,13 +59,13 @@ set line_step [expr {($strip_top - $strip_bottom) / ($lines + 1)}]
 set per_line [expr {int(ceil([llength $broadcast] / double($lines)))}]
 set index 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $broadcast] {
-    set x [expr {$middle - $broadcast_width / 2 + ($index % $per_line + 0.5) * $broadcast_width / $per_line}]
+    set x [expr {$centre - $broadcast_width / 2 + ($index % $per_line + 0.5) * $broadcast_width / $per_line}]
     set y [expr {$strip_bottom + ($index / $per_line + 1) * $line_step}]
     $inst setLocation [ord::microns_to_dbu [grid_down $x $site_width]] [ord::microns_to_dbu [grid_down $y $row_height]]
     $inst setPlacementStatus FIRM
     incr index
 }
-puts "broadcast registers in the middle of the strip: [llength $broadcast] in $lines lines"
+puts "broadcast registers held in the north strip: [llength $broadcast] in $lines lines"
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
@@ -83,6 +85,7 @@ source flow/top/scan_stitch.tcl
 
 # REPAIR
 estimate_parasitics -placement
+keep_port_buffers
 buffer_ports
 repair_design
 repair_timing -setup

@@ -10,7 +10,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/route.drc.rpt -verbose 1
 
+# ROUTED TREE
+# Routing widened the tree's skew from about 45 to 85 ps, mostly on the gated
+# branches, which pushed chain ends and port registers past the port skew bar.
+even_tree $routed_max_skew $rcx_rules $report_dir/route.drc.rpt
+
 # ROUTED REPAIR
+# The port budgets and the flow's shift lag at the AXI inputs are taken
+# afresh from the extracted tree, since those of the global routes were up to
+# 25 ps off.
+extract_parasitics -ext_model_file $rcx_rules
+read_built_sdc $flow_sdc $build_dir/logs/route.sdc.log
+
 # Setup and hold on extracted wires, each round routed again. The kit's delay
 # cells are barred for being weak, but a hold cell needs delay, not drive: one
 # HB4 stands in for about three BUFx2.
