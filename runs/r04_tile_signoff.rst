@@ -17,7 +17,7 @@ with ``signoff run signoff/gtl_tile.toml -j 8 --record`` and passed.
    SIGNOFF PASS gtl_tile: 27 passed; not applicable: frozen, macros, antenna,
      rebuilt, levels, faults, record
 
-The figures went to ``runs/signoff.csv``. The tile's die is 120.96 x 76.14 um
+The figures went to ``runs/signoff.csv``. The tile's die is 117.50 x 74.52 um
 (8,756 um2) with a core of 8,346 um2.
 
 What the run left out, as its notes say:
