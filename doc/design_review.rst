@@ -41,7 +41,7 @@ top testbench. Rows DR-23 to DR-26 come from a second review of the plan.
      - A clock gate closed during reset kept the engine's valids from being reset, giving an extra decision on netlists.
      - serious
      - Flops with a reset sit on an ungated clock or behind a gate whose enable includes the reset.
-     - ``tile:reset_traffic`` counts one ``alg_valid`` per crossing. Sign-off ``gatesim`` from random and all-ones starts (not run yet).
+     - ``tile:reset_traffic`` counts one ``alg_valid`` per crossing. Sign-off ``gatesim`` from random and all-ones starts at both levels (runs r04 and r06).
    * - DR-6
      - An algorithm term with empty masks was true, so unused terms fired every crossing.
      - moderate
@@ -71,12 +71,12 @@ top testbench. Rows DR-23 to DR-26 come from a second review of the plan.
      - Shift hold on gated flops was repaired nowhere, because a gate held open passes no edge in the flow's timer.
      - moderate
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, the AXI-domain flops have their own chain.
-     - Sign-off in ``shift`` at the fast corner and the scan shift simulation (not run yet).
+     - Sign-off in ``shift`` at the fast corner (runs r04 and r06) and ``make scan-shift`` through all 36 chains.
    * - DR-12
      - The ``axi_clk`` tree reached its registers about 220 ps before the core tree, so every AXI-to-core path needed hold delay.
      - moderate
      - Root delay on the ``axi_clk`` tree up to the core tree's mean arrival, residual skew reported.
-     - The top's clock tree report and hold at FF (not run yet).
+     - The top's clock tree report and hold at FF (run r06).
    * - DR-13
      - An unregistered configuration read-back took about 1,180 ps against 832.
      - moderate
@@ -86,7 +86,7 @@ top testbench. Rows DR-23 to DR-26 come from a second review of the plan.
      - The top's IR share had no power figure behind it.
      - moderate
      - Split of 0.4% tile and 2.0% top at stress power, bumps feeding over their pad footprint, M8 and M9 straps of at least 1.6 um.
-     - Sign-off ``ir`` at both levels and the 1.25x maps (not run yet).
+     - Sign-off ``ir`` at both levels (runs r04 and r06) and ``make ir-maps``.
    * - DR-15
      - Phi of 144 and above could wrap differently in model and RTL.
      - minor
@@ -121,7 +121,7 @@ top testbench. Rows DR-23 to DR-26 come from a second review of the plan.
      - Flop count and chain length were underestimated, and port registers mix gated and ungated clocks.
      - minor
      - Estimates raised, chains up to about 1,900 flops, port skew checked at the first clock tree.
-     - The first synthesis count (run records) and the tile's clock tree report (not run yet).
+     - The first synthesis count (run r01) and the tile's clock tree report (run r03).
    * - DR-22
      - 832 ps is slower than 30 x 40.08 MHz.
      - minor
@@ -141,7 +141,7 @@ top testbench. Rows DR-23 to DR-26 come from a second review of the plan.
      - The drop along the tile's M6 straps between M7 crossings fell in neither IR share.
      - moderate
      - M7 strap positions over the tile fixed in the tile's coordinates, tile supply pins and analysis sources at the M6/M7 crossings.
-     - Not built yet: the tile's grid pins and the top's grid come with routing.
+     - The tile's 154 crossings per rail as supply pins and sign-off sources (run r03 C, ``ir`` in run r04).
    * - DR-26
      - It was unclear whether an incomplete crossing advances the prescale counters.
      - moderate
