@@ -17,9 +17,10 @@ r03 C    tile GDS, 5.4 um grid   6c8167e  +29.3     0         +6.2       0      
 r04      tile sign-off, PASS     6c8167e  +29.3     0         +6.2       0         0    4,806
 r05      top sign-off, FAIL      2470329  -1.2      -1.2      +7.0       0         0    5,605
 r06      top sign-off, rebuilt   438f14a  +34.7     0         +5.5       0         0    5,487
+r07      top sign-off, PASS      438f14a  +34.7     0         +5.5       0         0    5,487
 =======  ======================  =======  ========  ========  =========  ========  ===  ==========
 
 Runs r01 to r03 B used flow scripts that were committed later, in 6c8167e, and
-runs r05 and r06 top flow scripts committed in f1337ba; the commit named for
+runs r05 to r07 top flow scripts committed in f1337ba; the commit named for
 them is that of their RTL. Areas are cell areas, of the top's own cells at the top. r01 gives
 the 15-slot estimate before placement, and r02 the tile at 16 slots.
