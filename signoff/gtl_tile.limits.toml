@@ -50,3 +50,7 @@ max = 25
 [[goal]]
 figure = "bench_crossing_cycles"     # sustained cycles per crossing in the stress workload
 max = 30
+
+[[goal]]
+figure = "die_area_um2"              # outline at 52% starting utilization, frozen RTL: 117.504 x 74.520 um
+max = 8757

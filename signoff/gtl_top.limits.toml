@@ -81,3 +81,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_crossing_cycles"     # sustained cycles per crossing in the stress workload
 max = 30
+
+[[goal]]
+figure = "die_area_um2"              # two rows of four tiles, channels and strips: 525.744 x 196.560 um
+max = 103341
