@@ -137,7 +137,7 @@ $(TOP)/synth/gtl_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/views/gtl_tile
 	BLOCKS=gtl_tile BLOCK_LIBS=$(TILE)/views/gtl_tile.SS.lib \
 	    $(SYNTH) gtl_top constraints/gtl_top.flow.sdc $(TOP)/synth $(RTL) 2>&1 | tee $(TOP)/logs/synth.log
 
-$(TOP)/floorplan.odb: $(TOP)/synth/gtl_top.v $(TOP_SETUP) $(TILE)/views/gtl_tile.lef flow/pins.tcl flow/top/floorplan.tcl flow/tile/scan_swap.tcl flow/top/reset_bypass.tcl flow/top/pins.tcl flow/top/pdn.tcl
+$(TOP)/floorplan.odb: $(TOP)/synth/gtl_top.v $(TOP_SETUP) $(TILE)/views/gtl_tile.lef flow/pins.tcl flow/top/floorplan.tcl flow/tile/scan_swap.tcl flow/top/pins.tcl flow/top/pdn.tcl
 	$(PNR) flow/top/floorplan.tcl 2>&1 | tee $(TOP)/logs/floorplan.log
 
 $(TOP)/place.odb: $(TOP)/floorplan.odb $(TOP_SETUP) flow/top/place.tcl flow/top/scan_stitch.tcl

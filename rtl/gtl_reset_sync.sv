@@ -20,7 +20,25 @@ module gtl_reset_sync (
   end
 
   // TEST BYPASS
-  // In test mode the port drives the reset directly, so ATPG controls it.
-  assign rst_n_sync = test_mode ? rst_n : stage_q[1];
+  // In test mode the port drives the reset directly, so ATPG controls it. The
+  // selection is an instantiated OA22, (!test_mode | rst_n) & (test_mode |
+  // stage_q[1]), so that a constant 0 on test_mode blocks the raw reset at
+  // one gate input. A synthesized mux may add the redundant term
+  // (rst_n | stage_q[1]), through which a case-analysis search sees the raw
+  // reset reach the core logic.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  OA22x2_ASAP7_75t_R u_bypass_select (
+    .A1 (test_mode_n),
+    .A2 (rst_n),
+    .B1 (test_mode),
+    .B2 (stage_q[1]),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

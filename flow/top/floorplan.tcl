@@ -18,7 +18,14 @@ set_dont_use $dont_use
 source flow/tile/scan_swap.tcl
 
 # RESET BYPASS
-source flow/top/reset_bypass.tcl
+# Each reset synchronizer selects its test bypass with an instantiated
+# inverter and OA22. Repair must keep them as drawn, so that a constant
+# test_mode blocks the raw reset at one gate input.
+set bypass_cells [get_cells -hierarchical {*_reset_sync.u_bypass_*}]
+if {[llength $bypass_cells] != 4} {
+    error "reset bypass: [llength $bypass_cells] cells found where 4 are instantiated"
+}
+set_dont_touch $bypass_cells
 
 # OUTLINE
 # Two rows of four tiles between the strips, the steps on the track grid.
