@@ -10,6 +10,8 @@ export THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 RTL = rtl/gtl_pkg.sv $(filter-out rtl/gtl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The tile's stages redo only when a file that the tile elaborates changes.
+TILE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/gtl_tile.json'))['files']))")
 KIT = flow/asap7.tcl flow/checks.tcl flow/scan.tcl
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init -no_splash flow/picture.tcl
 GDS = klayout -zz -r flow/gds.py
@@ -45,7 +47,7 @@ tile-final: $(TILE)/final.gds $(TILE)/reports/final.png $(call TILE_CLOCKS,final
 tile-gds: $(TILE)/final.gds
 tile-views: $(TILE_VIEWS) $(TILE)/views/gtl_tile.lef
 
-$(TILE)/synth/gtl_tile.v: $(RTL) $(TILE_SDC) tools/synth.tcl
+$(TILE)/synth/gtl_tile.v: $(TILE_RTL) designs/gtl_tile.json $(TILE_SDC) tools/synth.tcl
 	mkdir -p $(TILE)/logs
 	$(SYNTH) gtl_tile constraints/gtl_tile.flow.sdc $(TILE)/synth $(RTL) 2>&1 | tee $(TILE)/logs/synth.log
 
@@ -97,7 +99,7 @@ $(TILE)/reports/final.clocks.%.rpt: $(TILE)/final.odb $(TILE_SETUP) flow/clocks.
 
 tile-equiv: $(TILE)/equiv/equivalent
 
-$(TILE)/equiv/equivalent: $(TILE)/place.odb $(RTL) $(KIT) flow/tile/config.tcl flow/tile/setup.tcl flow/tile/equiv.tcl tools/tools.mk
+$(TILE)/equiv/equivalent: $(TILE)/place.odb $(TILE_RTL) $(KIT) flow/tile/config.tcl flow/tile/setup.tcl flow/tile/equiv.tcl tools/tools.mk
 	$(PNR) flow/tile/equiv.tcl 2>&1 | tee $(TILE)/logs/equiv_netlist.log
 	$(call equiv,gtl_tile,$(TILE)/equiv,$(TILE)/synth/stages,'clk') 2>&1 | tee $(TILE)/logs/equiv.log
 	touch $@
@@ -187,6 +189,41 @@ $(TOP)/reports/final.clocks.%.rpt: $(TOP)/final.odb $(TOP_SETUP) flow/clocks.tcl
 # points are written into the sign-off configuration.
 signoff/gtl_top.bumps.toml: $(TOP)/final.odb flow/top/config.tcl flow/top/bumps.tcl
 	$(PNR) flow/top/bumps.tcl 2>&1 | tee $(TOP)/logs/bumps.log
+
+# SIGN-OFF
+# Every level from the committed files to GDS, the sign-off command on the tile
+# and then on the top (whose level check reads the tile's run in its default
+# folder), and the project's own checks on the final layouts. Each step prints
+# one line, and the target fails when any step fails or cannot run. The own
+# checks run beside the top's sign-off. SIGNOFF_FLAGS passes options such as
+# --release to both sign-off runs.
+SIGNOFF_FLAGS ?=
+SIGNOFF_DIR = build/signoff_steps
+OWN_CHECKS = "scan-shift LEVEL=tile" "scan-shift LEVEL=top" "four-state LEVEL=tile" "four-state LEVEL=top" \
+	"flat-timing" "check-slvt LEVEL=top" "check-floorplan LEVEL=tile" "check-floorplan LEVEL=top" "ir-maps"
+
+signoff:
+	@rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR); \
+	if $(MAKE) --no-print-directory tile top > $(SIGNOFF_DIR)/layouts.log 2>&1; then \
+	    echo "layouts: PASS (both levels to GDS, clock trees within their limits at SS, TT and FF)"; \
+	else \
+	    echo "layouts: FAIL, see $(SIGNOFF_DIR)/layouts.log"; exit 1; \
+	fi; \
+	status=0; \
+	signoff run signoff/gtl_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/gtl_tile.log 2>&1 || status=1; \
+	echo "signoff gtl_tile: $$(tail -1 $(SIGNOFF_DIR)/gtl_tile.log)"; \
+	grep -q '^SIGNOFF PASS' <(tail -1 $(SIGNOFF_DIR)/gtl_tile.log) || status=1; \
+	( for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || echo "$$check: FAIL, the target stopped"; \
+	done ) > $(SIGNOFF_DIR)/own.log 2>&1 & own=$$!; \
+	signoff run signoff/gtl_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/gtl_top.log 2>&1 || status=1; \
+	echo "signoff gtl_top: $$(tail -1 $(SIGNOFF_DIR)/gtl_top.log)"; \
+	grep -q '^SIGNOFF PASS' <(tail -1 $(SIGNOFF_DIR)/gtl_top.log) || status=1; \
+	wait $$own || status=1; \
+	grep -vE '^make(\[[0-9]+\])?: ' $(SIGNOFF_DIR)/own.log; \
+	if grep -qE ': FAIL|^FAULT|^UNKNOWN' $(SIGNOFF_DIR)/own.log || ! grep -qE ': PASS' $(SIGNOFF_DIR)/own.log; then status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
+	exit $$status
 
 # TESTS
 # The test command of the README: the model's unit tests, the vector files
