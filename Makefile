@@ -1,6 +1,7 @@
 .SECONDEXPANSION:
 include tools/tools.mk
 include checks/checks.mk
+include flow/views.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -17,13 +18,12 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init 
 GDS = klayout -zz -r flow/gds.py
 CONGESTION = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init -no_splash flow/congestion.tcl
 
-.PHONY: all synth floorplan place report views equiv
+.PHONY: all synth floorplan place report equiv
 all: tile top
 synth: tile-synth top-synth
 floorplan: tile-floorplan top-floorplan
 place: tile-place top-place
 report: tile-report top-report
-views: tile-views
 equiv: tile-equiv
 
 # TILE
