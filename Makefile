@@ -193,14 +193,16 @@ signoff/gtl_top.bumps.toml: $(TOP)/final.odb flow/top/config.tcl flow/top/bumps.
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on the tile
 # and then on the top (whose level check reads the tile's run in its default
-# folder), and the project's own checks on the final layouts. Each step prints
+# folder), and the project's own checks on the final layouts, with the cell
+# count by class and the worst hold paths for the run record. Each step prints
 # one line, and the target fails when any step fails or cannot run. The own
 # checks run beside the top's sign-off. SIGNOFF_FLAGS passes options such as
 # --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR = build/signoff_steps
 OWN_CHECKS = "scan-shift LEVEL=tile" "scan-shift LEVEL=top" "four-state LEVEL=tile" "four-state LEVEL=top" \
-	"flat-timing" "check-slvt LEVEL=top" "check-floorplan LEVEL=tile" "check-floorplan LEVEL=top" "ir-maps"
+	"flat-timing" "check-slvt LEVEL=top" "check-floorplan LEVEL=tile" "check-floorplan LEVEL=top" "ir-maps" \
+	"cell-classes" "hold-paths"
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR); \

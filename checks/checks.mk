@@ -20,7 +20,7 @@ run_check = mkdir -p "$$(dirname $(2))"; $(3) > $(2) 2>&1 || status=1; \
 
 check_level = $(if $(filter tile top,$(LEVEL)),,$(error LEVEL must be tile or top))
 
-.PHONY: check-floorplan check-slvt scan-shift four-state flat-timing flat-timing-trial ir-maps ir-maps-trial checks-bad
+.PHONY: check-floorplan check-slvt scan-shift four-state flat-timing flat-timing-trial ir-maps ir-maps-trial ir-pictures checks-bad
 
 # FLOORPLAN AND SCAN
 # The placed database, and the routed one as well where it exists.
@@ -134,7 +134,8 @@ flat-timing-trial:
 # The activity is a window of the top's stress workload on both levels' final
 # netlists, 2,000 cycles inside the stream, which runs from about 15 to 40 us.
 # The drop is solved at that power and scaled, since it is linear in the
-# current.
+# current. The worst drop of every tile and rail, with its place and the
+# powers, is tabled in tiles.txt.
 IR_TILE_DB ?= $(TILE)/final.odb
 IR_TOP_DB ?= $(TOP)/final.odb
 IR_TILE_NETLIST ?= $(TILE)/final.v
@@ -186,6 +187,31 @@ ir-maps-trial:
 	grep "^ir-maps" $(IR_TRIAL_DIR)/maps.log || { echo "ir-maps: FAIL, no maps, see $(IR_TRIAL_DIR)/maps.log"; exit 1; }; \
 	exit $$status
 
+# IR PICTURES
+# The die and worst-tile maps of the last ir-maps run, cut to a palette for
+# the run records. The maps are remade when missing. Maps older than a layout
+# input are refused rather than remade here, because a file rule on the
+# layout would let make rebuild it.
+IR_MAPS = $(foreach kind,die worst_tile,$(foreach rail,VDD VSS,$(IR_DIR)/$(kind).$(rail).png))
+IR_PICTURE_LIMIT = 150000
+
+ir-pictures:
+	@if [ ! -f $(IR_DIR)/tiles.txt ]; then $(MAKE) --no-print-directory ir-maps || exit 1; fi; \
+	for input in $(IR_INPUTS); do \
+	    if [ $$input -nt $(IR_DIR)/tiles.txt ]; then \
+	        echo "ir-pictures: FAIL, $$input is newer than the maps in $(IR_DIR), run make ir-maps"; exit 1; \
+	    fi; \
+	done; \
+	mkdir -p runs/img; \
+	for map in $(IR_MAPS); do \
+	    picture=runs/img/ir_$$(basename $$map .png | tr . _).png; \
+	    magick $$map +dither -colors 128 PNG8:$$picture || { echo "ir-pictures: FAIL, no picture from $$map"; exit 1; }; \
+	    size=$$(stat -c %s $$picture); \
+	    echo "$$picture: $$size bytes"; \
+	    if [ $$size -gt $(IR_PICTURE_LIMIT) ]; then echo "ir-pictures: FAIL, $$picture is over $(IR_PICTURE_LIMIT) bytes"; exit 1; fi; \
+	done; \
+	echo "ir-pictures: maps of the run that ended in: $$(grep -h '^ir-maps' $(IR_DIR)/maps.log)"
+
 # BAD INPUTS
 # Every check once on a broken copy of its input, where it must fail.
 CHECK_BAD = $(CHECKS)/bad
@@ -199,7 +225,9 @@ BAD_RUNS = \
 	"four-state LEVEL=top FOUR_STATE_NETLIST=$(CHECK_BAD)/gtl_top.reset_cut.v" \
 	"flat-timing-trial FLAT_SDC=$(CHECK_BAD)/gtl_top.fast.sdc" \
 	"ir-maps IR_TOP_DB=$(CHECK_BAD)/gtl_top.missing.odb" \
-	"ir-maps-trial IR_TRIAL_ACTIVITY=2.0"
+	"ir-maps-trial IR_TRIAL_ACTIVITY=2.0" \
+	"cell-classes CLASSES_TOP_SYNTH=$(TILE)/synth/gtl_tile.v" \
+	"hold-paths HOLD_TOP_SDC=$(CHECK_BAD)/gtl_top.hold30.sdc"
 
 checks-bad:
 	@mkdir -p $(CHECK_BAD); \
@@ -215,6 +243,8 @@ checks-bad:
 	python3 checks/break_netlist.py $(TILE)/synth/gtl_tile.v $(CHECK_BAD)/gtl_tile.reset_cut.v --cut rst_n > /dev/null; \
 	python3 checks/break_netlist.py $(TOP)/synth/gtl_top.v $(CHECK_BAD)/gtl_top.reset_cut.v --cut s_axi_aresetn > /dev/null; \
 	sed 's/^set period 831.6$$/set period 600.0/' constraints/gtl_top.func.sdc > $(CHECK_BAD)/gtl_top.fast.sdc; \
+	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 30 /' constraints/gtl_top.func.sdc > $(CHECK_BAD)/gtl_top.hold30.sdc; \
+	grep -q 'hold 30 ' $(CHECK_BAD)/gtl_top.hold30.sdc || exit 1; \
 	total=0; caught=0; \
 	for run in $(BAD_RUNS); do \
 	    total=$$((total + 1)); \
@@ -227,6 +257,73 @@ checks-bad:
 	done; \
 	echo "checks-bad: $$caught of $$total broken inputs caught"; \
 	[ $$caught -eq $$total ]
+
+# CELL CLASSES
+# The final databases' cells by the step that added them, beside the
+# synthesized netlists. The top's run takes the tile's counts for the whole
+# design.
+CLASSES_TILE_DB ?= $(TILE)/final.odb
+CLASSES_TOP_DB ?= $(TOP)/final.odb
+CLASSES_TILE_SYNTH ?= $(TILE)/synth/gtl_tile.v
+CLASSES_TOP_SYNTH ?= $(TOP)/synth/gtl_top.v
+CLASSES_DIR = $(CHECKS)/cells
+CLASSES_INPUTS = $(CLASSES_TILE_DB) $(CLASSES_TOP_DB) $(CLASSES_TILE_SYNTH) $(CLASSES_TOP_SYNTH)
+
+.PHONY: cell-classes hold-paths
+
+cell-classes:
+	@missing="$(filter-out $(wildcard $(CLASSES_INPUTS)),$(CLASSES_INPUTS))"; \
+	if [ -n "$$missing" ]; then echo "cell-classes: FAIL, missing $$missing"; exit 1; fi; \
+	mkdir -p $(CLASSES_DIR); \
+	status=0; \
+	LEVEL=tile DB=$(CLASSES_TILE_DB) SYNTH=$(CLASSES_TILE_SYNTH) REPORT=$(CLASSES_DIR)/tile.rpt \
+	    COUNTS=$(CLASSES_DIR)/tile.counts THREADS=$(CHECK_THREADS) \
+	    $(PNR) checks/cell_classes.tcl > $(CLASSES_DIR)/tile.log 2>&1 || status=1; \
+	LEVEL=top DB=$(CLASSES_TOP_DB) SYNTH=$(CLASSES_TOP_SYNTH) REPORT=$(CLASSES_DIR)/top.rpt \
+	    COUNTS=$(CLASSES_DIR)/top.counts TILE_COUNTS=$(CLASSES_DIR)/tile.counts THREADS=$(CHECK_THREADS) \
+	    $(PNR) checks/cell_classes.tcl > $(CLASSES_DIR)/top.log 2>&1 || status=1; \
+	for level in tile top; do \
+	    grep -q "^cell-classes $$level: PASS" $(CLASSES_DIR)/$$level.log || status=1; \
+	    line=$$(grep -h "^cell-classes $$level: " $(CLASSES_DIR)/$$level.log | sed 's/^cell-classes //; s/, see .*//'); \
+	    result="$$result$${result:+; }$${line:-$$level: stopped, see $(CLASSES_DIR)/$$level.log}"; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "cell-classes: PASS ($$result)"; else echo "cell-classes: FAIL ($$result)"; fi; \
+	exit $$status
+
+# HOLD PATHS
+# The worst hold paths of each level at one corner, from the final database
+# and its parasitics in functional mode, the tiles by their views at the top.
+HOLD_CORNER ?= FF
+HOLD_COUNT ?= 10
+HOLD_TILE_DB ?= $(TILE)/final.odb
+HOLD_TOP_DB ?= $(TOP)/final.odb
+HOLD_TILE_SPEF ?= $(TILE)/final.spef
+HOLD_TOP_SPEF ?= $(TOP)/final.spef
+HOLD_TILE_SDC ?= constraints/gtl_tile.func.sdc
+HOLD_TOP_SDC ?= constraints/gtl_top.func.sdc
+HOLD_TILE_LIB ?= $(TILE)/views/gtl_tile.$(HOLD_CORNER).lib
+HOLD_DIR = $(CHECKS)/hold
+HOLD_INPUTS = $(HOLD_TILE_DB) $(HOLD_TOP_DB) $(HOLD_TILE_SPEF) $(HOLD_TOP_SPEF) $(HOLD_TILE_SDC) $(HOLD_TOP_SDC) $(HOLD_TILE_LIB)
+
+hold-paths:
+	@missing="$(filter-out $(wildcard $(HOLD_INPUTS)),$(HOLD_INPUTS))"; \
+	if [ -n "$$missing" ]; then echo "hold-paths: FAIL, missing $$missing"; exit 1; fi; \
+	mkdir -p $(HOLD_DIR); \
+	status=0; \
+	LEVEL=tile CORNER=$(HOLD_CORNER) COUNT=$(HOLD_COUNT) DB=$(HOLD_TILE_DB) SPEF=$(HOLD_TILE_SPEF) SDC=$(HOLD_TILE_SDC) \
+	    REPORT=$(HOLD_DIR)/tile.$(HOLD_CORNER).rpt THREADS=$(CHECK_THREADS) \
+	    $(PNR) checks/hold_paths.tcl > $(HOLD_DIR)/tile.$(HOLD_CORNER).log 2>&1 || status=1; \
+	LEVEL=top CORNER=$(HOLD_CORNER) COUNT=$(HOLD_COUNT) DB=$(HOLD_TOP_DB) SPEF=$(HOLD_TOP_SPEF) SDC=$(HOLD_TOP_SDC) \
+	    TILE_LIB=$(HOLD_TILE_LIB) REPORT=$(HOLD_DIR)/top.$(HOLD_CORNER).rpt THREADS=$(CHECK_THREADS) \
+	    $(PNR) checks/hold_paths.tcl > $(HOLD_DIR)/top.$(HOLD_CORNER).log 2>&1 || status=1; \
+	for level in tile top; do \
+	    log=$(HOLD_DIR)/$$level.$(HOLD_CORNER).log; \
+	    grep -q "^hold-paths $$level $(HOLD_CORNER): PASS" $$log || status=1; \
+	    line=$$(grep -h "^hold-paths $$level $(HOLD_CORNER): " $$log | sed 's/^hold-paths //; s/, see .*//'); \
+	    result="$$result$${result:+; }$${line:-$$level: stopped, see $$log}"; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "hold-paths: PASS ($$result)"; else echo "hold-paths: FAIL ($$result)"; fi; \
+	exit $$status
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL :=

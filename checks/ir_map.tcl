@@ -26,17 +26,28 @@ set tech [[ord::get_db] getTech]
 
 # OUTLINES
 set die [$block getDieArea]
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+    error "the die of $level does not start at the origin"
+}
 set handle [open $folder/$level.outline w]
 puts $handle "[ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]"
 close $handle
 if {$level eq "top"} {
-    set handle [open $folder/tiles.txt w]
+    set handle [open $folder/tile_places.txt w]
     for {set tile 0} {$tile < 8} {incr tile} {
-        set box [[$block findInst u_tile_$tile] getBBox]
-        puts $handle [join [list u_tile_$tile {*}[lmap corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $corner}]]]
+        set inst [$block findInst u_tile_$tile]
+        set box [$inst getBBox]
+        puts $handle [join [list u_tile_$tile {*}[lmap corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $corner}] [$inst getOrient]]]
     }
     close $handle
 }
+
+# CELL NAMES
+set handle [open $folder/$level.masters w]
+foreach inst [$block getInsts] {
+    puts $handle "[$inst getName] [[$inst getMaster] getName]"
+}
+close $handle
 
 # LAYER RESISTANCE
 # The kit's technology LEF gives M8 and M9 no resistance, and the grid solver
@@ -180,6 +191,10 @@ if {$level eq "top"} {
     if {$tiles != 8} {
         error "$::env(TILE_POWER) gives the power of $tiles tiles, not 8"
     }
-    puts [format "top's own cells: %.2f mW" [expr {1e3 * [total_power]}]]
+    set watts [total_power]
+    set handle [open $folder/top_power.txt w]
+    puts $handle "top $watts"
+    close $handle
+    puts [format "top's own cells: %.2f mW" [expr {1e3 * $watts}]]
     analyze top
 }
