@@ -833,6 +833,133 @@ def load_word(case, address, value, turn):
     case.read(address)
 
 
+# PAIR CUT EDGES
+# Each pair of candidates in turn gets its eta or phi distance exactly on a bound of a slot's window, or one
+# step outside it, so that the window compares are tried on both sides of every bound, through the direct
+# and the wrapped phi paths. All tiles share the menu and every crossing tries all eight. Jet slots drive algorithm bit s and muon slots bit s - 8, and a
+# crossing fills one of the two words only.
+EDGES = [(kind, inside) for kind in ("deta_max", "deta_min", "dphi_max", "dphi_min", "around_max", "around_min")
+         for inside in (True, False)]
+EDGE_MENUS = 3
+EDGE_WORDS = 6                         # control, cuts and the two requirements that a pair uses
+
+
+def edge_slots(slots):
+    return {slot: (gtl_model.TYPE_JET if slot < 8 else gtl_model.TYPE_MUON) for slot in range(min(slots, 16))}
+
+
+def edge_cuts(rng, menu):
+    """deta_min, deta_max, dphi_min and dphi_max of one slot.
+
+    The first menu sets all but one bit of deta_max and gives an odd dphi_max, the second all but one bit of
+    deta_min, and the third draws both windows freely.
+    """
+    if menu == 0:
+        deta = (rng.randint(1, 40), 0xFF ^ 1 << rng.randrange(8))
+        low = rng.randint(1, 30)
+        dphi = (low, rng.choice(range(low + 1 | 1, 72, 2)))
+    elif menu == 1:
+        low = 0xFF ^ 1 << rng.randrange(8)
+        deta = (low, min(255, low + rng.randint(0, 6)))
+        low = rng.randint(20, 60)
+        dphi = (low, rng.randint(low, 72))
+    else:
+        low = rng.randint(0, 100)
+        deta = (low, rng.randint(low, 254))
+        low = rng.randint(0, 40)
+        dphi = (low, rng.randint(low, 72))
+    return (*deta, *dphi)
+
+
+def edge_distances(rng, kind, inside, cuts):
+    """Eta and phi distance of a pair on one edge of the windows, or None where that edge is out of range."""
+    deta_min, deta_max, dphi_min, dphi_max = cuts
+    step = 0 if inside else 1
+    deta = rng.randint(deta_min, deta_max)
+    shortest = rng.randint(dphi_min, dphi_max)
+    distance = rng.choice((shortest, 144 - shortest)) if 0 < shortest < 72 else shortest
+    if kind == "deta_max":
+        deta = deta_max + step
+    elif kind == "deta_min":
+        deta = deta_min - step
+    elif kind == "dphi_max":
+        distance = dphi_max + step
+    elif kind == "dphi_min":
+        distance = dphi_min - step
+    elif kind == "around_max":
+        distance = 144 - dphi_max - step
+    else:
+        distance = 144 - dphi_min + step
+    if not 0 <= deta <= 255 or not 0 <= distance <= 143:
+        return None
+    if kind.startswith("dphi") and distance > 72 or kind.startswith("around") and distance <= 72:
+        return None
+    return deta, distance
+
+
+def edge_word(rng, pair, deta, distance):
+    etas = [rng.randint(-128, 127 - deta)]
+    etas.append(etas[0] + deta)
+    phis = [rng.randint(0, 143 - distance)]
+    phis.append(phis[0] + distance)
+    rng.shuffle(etas)
+    rng.shuffle(phis)
+    candidates = [0] * 8
+    for index, eta, phi in zip(pair, etas, phis):
+        candidates[index] = encode_candidate(et=rng.randint(1, 1023), eta=eta, phi=phi,
+                                             charge_valid=rng.randint(0, 1), sign=rng.randint(0, 1),
+                                             quality=rng.randint(0, 3), isolation=rng.randint(0, 3))
+    return pack_candidates(candidates)
+
+
+def edge_crossings(rng, types, cuts):
+    """One crossing for each pair and edge, the slot turning with both so that each slot meets every edge."""
+    pairs = [(a, b) for a in range(8) for b in range(a + 1, 8)]
+    order = sorted(types)
+    crossings = []
+    for number, pair in enumerate(pairs):
+        for index, (kind, inside) in enumerate(EDGES):
+            slot = order[((len(EDGES) + 1) * number + index) % len(order)]
+            distances = edge_distances(rng, kind, inside, cuts[slot])
+            if distances is None:
+                continue
+            words = [random_word(rng), 0, 0]
+            words[types[slot]] = edge_word(rng, pair, *distances)
+            crossings.append(words)
+    return crossings
+
+
+def edge_menus(case):
+    rng = case.rng
+    types = edge_slots(case.slots)
+    case.run_writes([0])
+    for menu in range(EDGE_MENUS):
+        slot_words = {}
+        for slot, slot_type in types.items():
+            deta_min, deta_max, dphi_min, dphi_max = edge_cuts(rng, menu)
+            slot_words[slot] = pack_slot(type=slot_type, count=2, corr=rng.choice((0, 3)), deta_min=deta_min,
+                                         deta_max=deta_max, dphi_min=dphi_min, dphi_max=dphi_max,
+                                         req=[{"et_min": 1}, {"et_min": 1}])
+        cuts = {slot: (words[1] & 0xFF, words[1] >> 8 & 0xFF, words[1] >> 16 & 0xFF, words[1] >> 24)
+                for slot, words in slot_words.items()}
+        for tile in range(top.TILES):
+            for slot, words in slot_words.items():
+                for word in range(EDGE_WORDS) if menu == 0 else (1,):
+                    case.write(top.slot_address(tile, slot, word), words[word])
+            if menu == 0:
+                for algorithm in range(8):
+                    load_terms(case, tile, algorithm, [pack_term(enable=1, require=1 << slot)
+                                                       for slot in (algorithm, algorithm + 8) if slot in types])
+        if menu == 0:
+            load_factors(case, {algorithm: 1 for algorithm in range(top.ALGORITHMS)})
+        run = case.set_run(1)
+        crossings = edge_crossings(rng, types, cuts)
+        starts = case.stream(run.response[1] + 5, len(crossings), lambda index: crossings[index])
+        case.cursor = starts[-1] + case.latency + 4
+        case.run_writes([0])
+        case.notes.append(f"pair cut edges, menu {menu}: {len(crossings)} crossings")
+
+
 # CASES
 def start_case(case, release=10, stream_from=40, crossings=0, maker=None):
     case.core_reset(0, release)
@@ -1320,6 +1447,9 @@ def tile_menus(slots, seed):
     case.cursor = starts[-1] + case.latency + 10
     for address in (top.CROSSINGS, top.INCOMPLETE, top.DROPPED):
         case.read(address)
+
+    edge_menus(case)
+    case.read(top.CROSSINGS)
     return case
 
 
