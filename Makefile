@@ -264,7 +264,8 @@ ci: test test-mutants tile-place tile-equiv test-early
 
 # PICTURES
 # Layout pictures for the run records, cut to a 48-colour palette.
-PICTURES = runs/img/gtl_tile_place.png runs/img/gtl_tile_final.png runs/img/gtl_top_place.png runs/img/gtl_top_final.png
+PICTURES = runs/img/gtl_tile_place.png runs/img/gtl_tile_final.png runs/img/gtl_top_place.png runs/img/gtl_top_final.png \
+	runs/img/gtl_top_gds.png
 
 .PHONY: pictures
 pictures: $(PICTURES)
@@ -272,3 +273,9 @@ pictures: $(PICTURES)
 runs/img/gtl_%.png: build/gtl_$$(firstword $$(subst _, ,$$*))/reports/$$(lastword $$(subst _, ,$$*)).png
 	mkdir -p runs/img
 	magick $< -colors 48 PNG8:$@
+
+# The routed top with the tiles' own wiring, drawn from the merged GDS.
+runs/img/gtl_top_gds.png: $(TOP)/final.gds flow/gds_picture.py
+	mkdir -p runs/img $(TOP)/reports
+	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd image=$(TOP)/reports/final.gds.png -rd width=960
+	magick $(TOP)/reports/final.gds.png -colors 48 PNG8:$@
