@@ -46,7 +46,8 @@
       "+test=reset_phases",
       "+test=tile_menus",
       "+test=prescale_count",
-      "+test=factor_writes"
+      "+test=factor_writes",
+      "+test=test_mode_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -343,3 +343,12 @@ domain see the reset on at least one of its own edges.
   words are handled normally. A crossing cut by the reset gives no
   ``dec_valid``. The tiles and the top's own core logic leave reset together,
   one cycle after the synchronizer.
+
+With ``test_mode`` at 1 both synchronizers are bypassed, so that a tester
+controls the resets, and ``rst_n`` and ``s_axi_aresetn`` act on their domains
+at once, on assertion and on release, without the two-edge synchronized
+release. ``scan_en`` at 0 keeps the logic in functional operation. A transfer
+already waiting then gets READY in the AXI cycle after the one in which either
+reset rises, and an electron/photon word at the ports in the cycle after
+``rst_n`` rises starts a crossing, since the tiles and the top's core logic
+leave reset through their registered copy one cycle after ``rst_n``.

@@ -139,11 +139,9 @@ module gtl_top_tb;
     return int'(records[index][311:280]);
   endfunction
 
-  initial begin
+  task automatic load_vectors();
     string path;
     int count;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
     path = {"tests/cases/top_", test, ".hex"};
     $readmemh(path, records);
     if (records[0][319:312] != KIND_HEADER) begin
@@ -184,6 +182,15 @@ module gtl_top_tb;
     $display("test %s: SLOTS %0d, %0d words, %0d transfers, %0d decisions, %0d cycles", test, SLOTS,
              objects.size(), transfers.size(), decisions.size(), end_cycle);
     loaded = 1'b1;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (test == "test_mode_reset")
+      test_mode_reset();
+    else
+      load_vectors();
   end
 
   // STATE
@@ -681,6 +688,8 @@ module gtl_top_tb;
                        transfers.size(), decision_next, decisions.size()));
         finish_run();
       end
+    end else if (bypass) begin
+      cycle = cycle + 1;
     end
   end
 
@@ -712,5 +721,139 @@ module gtl_top_tb;
       $display("BENCH FAIL");
     $finish;
   endtask
+
+  // TEST MODE RESETS
+  // This run has no vectors. Inputs change and outputs are read at the falling clk edge. Through the
+  // synchronizers every release below would show two cycles later.
+  localparam logic [15:0] INFO_ADDRESS = 16'h0004;
+  localparam logic [15:0] CROSSINGS_ADDRESS = 16'h0008;
+  localparam logic [31:0] INFO_VALUE = {16'd0, 8'd8, 8'(SLOTS)};
+
+  bit bypass = 1'b0;
+  int decision_cycles[$];
+
+  // These tasks run from the initial block and drive with <=, as the vector runs do.
+  /* verilator lint_off INITIALDLY */
+
+  always @(negedge clk)
+    if (bypass && dec_valid === 1'b1)
+      decision_cycles.push_back(cycle);
+
+  // first AXI edge after the current falling clk edge
+  function automatic int next_axi_edge();
+    return cycle + (s_axi_aclk ? 2 : 1);
+  endfunction
+
+  task automatic start_read(input logic [15:0] address);
+    s_axi_araddr <= address;
+    s_axi_arvalid <= 1'b1;
+    s_axi_rready <= 1'b1;
+  endtask
+
+  task automatic finish_read(input string label, input int ready_expected, input logic [31:0] expected);
+    int ready_cycle;
+    ready_cycle = -1;
+    repeat (RESPONSE_TIMEOUT) begin
+      @(negedge clk);
+      if (s_axi_arready === 1'b1) begin
+        ready_cycle = cycle;
+        break;
+      end
+    end
+    if (ready_cycle != ready_expected)
+      fail($sformatf("%s: ARREADY first in cycle %0d, expected %0d", label, ready_cycle, ready_expected));
+    if (ready_cycle < 0)
+      return;
+
+    @(posedge s_axi_aclk);
+    @(negedge clk);
+    s_axi_arvalid <= 1'b0;
+    repeat (RESPONSE_TIMEOUT) begin
+      if (s_axi_rvalid === 1'b1)
+        break;
+      @(negedge clk);
+    end
+    if (s_axi_rvalid !== 1'b1) begin
+      fail($sformatf("%s: no RVALID", label));
+      return;
+    end
+    if (cycle != ready_cycle + 6)
+      fail($sformatf("%s: RVALID in cycle %0d, %0d cycles after ARREADY, expected 6", label, cycle,
+                     cycle - ready_cycle));
+    if (s_axi_rresp !== OKAY || s_axi_rdata !== expected)
+      fail($sformatf("%s: read %h response %0d, expected %h OKAY", label, s_axi_rdata, s_axi_rresp, expected));
+
+    @(posedge s_axi_aclk);
+    @(negedge clk);
+    s_axi_rready <= 1'b0;
+  endtask
+
+  // Releases rst_n with an INFO read waiting and an e/gamma word at the ports in every cycle. after_axi_edge
+  // picks whether the release follows an AXI edge or comes halfway between two.
+  task automatic release_core(input string label, input bit after_axi_edge);
+    int release_cycle;
+    int decision_expected;
+    rst_n <= 1'b0;
+    release_cycle = cycle + 6;
+    if ((s_axi_aclk ^ 1'(release_cycle - cycle)) != after_axi_edge)
+      release_cycle++;
+    start_read(INFO_ADDRESS);
+    decision_cycles.delete();
+
+    while (cycle < release_cycle) begin
+      @(negedge clk);
+      if (s_axi_arready === 1'b1)
+        fail($sformatf("%s: ARREADY with rst_n low", label));
+      if (cycle == release_cycle - 3)
+        obj_valid <= 1'b1;
+    end
+    rst_n <= 1'b1;
+
+    // The registered copies rise at the first edge, so the word of the next cycle is the first taken.
+    decision_expected = release_cycle + 1 + LATENCY;
+    finish_read(label, next_axi_edge(), INFO_VALUE);
+    obj_valid <= 1'b0;
+    while (cycle < decision_expected + 4)
+      @(negedge clk);
+    if (decision_cycles.size() != 1 || decision_cycles[0] != decision_expected)
+      fail($sformatf("%s: %0d dec_valid pulses, the first in cycle %0d, expected one in cycle %0d", label,
+                     decision_cycles.size(), decision_cycles.size() > 0 ? decision_cycles[0] : -1,
+                     decision_expected));
+  endtask
+
+  task automatic test_mode_reset();
+    bypass = 1'b1;
+    test_mode <= 1'b1;
+    scan_en <= 1'b0;
+    repeat (4)
+      @(negedge clk);
+    s_axi_aresetn <= 1'b1;
+    repeat (4)
+      @(negedge clk);
+
+    // CORE RELEASE AFTER AN AXI EDGE
+    release_core("core release after an AXI edge", 1'b1);
+
+    // AXI RELEASE
+    s_axi_aresetn <= 1'b0;
+    repeat (6)
+      @(negedge clk);
+    s_axi_aresetn <= 1'b1;
+    start_read(CROSSINGS_ADDRESS);
+    finish_read("AXI release", next_axi_edge(), 32'd1);
+
+    // CORE RELEASE BETWEEN AXI EDGES
+    release_core("core release between AXI edges", 1'b0);
+    start_read(CROSSINGS_ADDRESS);
+    finish_read("crossings after the second core release", next_axi_edge(), 32'd1);
+
+    $display("test %s: %0d cycles, %0d errors", test, cycle, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+  /* verilator lint_on INITIALDLY */
 
 endmodule
