@@ -86,7 +86,13 @@ source flow/top/scan_stitch.tcl
 # REPAIR
 estimate_parasitics -placement
 keep_port_buffers
+
+# Port buffering must reach the reset bypass gates, which are dont_touch from
+# the floorplan on, so they are free for this step alone.
+set bypass_cells [get_cells -hierarchical {*_reset_sync.u_bypass_*}]
+unset_dont_touch $bypass_cells
 buffer_ports
+set_dont_touch $bypass_cells
 repair_design
 repair_timing -setup
 
