@@ -27,8 +27,8 @@ proc repair_settings {area_per_period} {
 # Setup and hold on extracted wires, with the changed nets routed again each
 # round. Hold cells go only to ends that miss the margin: by default the repair
 # also pads ends that meet it, which tripled the hold cells at the ports.
-proc repair_routed {rules hold_margin drc_report} {
-    repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
+proc repair_routed {rules setup_margin hold_margin drc_report} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin -hold_margin $hold_margin \
         -route_args [list -output_drc $drc_report] -hold_args [list -hold_missed_only]
 }
 
