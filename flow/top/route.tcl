@@ -22,11 +22,13 @@ even_tree $routed_max_skew $rcx_rules $report_dir/route.drc.rpt
 extract_parasitics -ext_model_file $rcx_rules
 read_built_sdc $flow_sdc $build_dir/logs/route.sdc.log
 
-# Setup and hold on extracted wires, each round routed again. The kit's delay
-# cells are barred for being weak, but a hold cell needs delay, not drive: one
-# HB4 stands in for about three BUFx2.
+# Setup and hold on extracted wires, each round routed again. Sign-off's own
+# extraction read a broadcast path 3.3 ps slower than this one (run r09), so
+# setup keeps a margin as hold does. The kit's delay cells are barred for
+# being weak, but a hold cell needs delay, not drive: one HB4 stands in for
+# about three BUFx2.
 unset_dont_use [get_lib_cells $hold_cells]
-repair_routed $rcx_rules $hold_margin $report_dir/route.drc.rpt
+repair_routed $rcx_rules $setup_margin $hold_margin $report_dir/route.drc.rpt
 set_dont_use [get_lib_cells $hold_cells]
 
 write_db $build_dir/route.odb
