@@ -6,7 +6,8 @@ operation, at limits, at errors and mode changes, and against its budgets.
 Each row gives the failing case that was shown, its severity, the fix now in
 the plan or the interface note, and the test or run that covers it. Bench runs
 are named as ``BENCH:RUN``, where ``tile`` is the tile testbench and ``top`` the
-top testbench. Rows DR-23 to DR-26 come from a second review of the plan.
+top testbench. Rows DR-23 to DR-26 come from a second review of the plan, and
+rows DR-27 to DR-30 from a reading of the signed-off design before hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,24 @@ top testbench. Rows DR-23 to DR-26 come from a second review of the plan.
      - moderate
      - An incomplete crossing is decided 0 and advances no counter.
      - ``top:link_errors`` (incomplete crossings with veto-only algorithms, counters read back).
+   * - DR-27
+     - The reset synchronizers' test bypass was a synthesized mux, which synthesis built with the redundant term (``rst_n`` | synchronized), so a case-analysis search saw the raw reset reach the core logic with ``test_mode`` at 0 (crossings report of run r05). The layout flow rewrote the gate by pattern and passed silently when nothing matched.
+     - moderate
+     - The bypass is an instantiated inverter and OA22 inside ``gtl_reset_sync``, (!``test_mode`` | ``rst_n``) & (``test_mode`` | synchronized), kept by synthesis and marked dont_touch in the layout. The netlist edit is gone.
+     - Sign-off ``crossings``, ``equiv`` and ``rtl`` of the top from the synthesized netlist on (runs r08 and r10).
+   * - DR-28
+     - The top bench reached neither a stuck bit of a tile's selected slot word nor a stuck low bit of a phi distance on the wrapped cut, because random objects seldom put a pair exactly on a cut's bound.
+     - minor
+     - Directed crossings with one pair each, its eta or phi distance on every slot's bound or one step outside it, for all 28 pairs and 12 edges.
+     - ``top:tile_menus`` (both mutants caught in the seed-7 draw).
+   * - DR-29
+     - A tile's registered core reset stuck high is not caught by the top bench.
+     - minor
+     - None. The mutant keeps every tile out of reset (the eight copies fold into one flop in the mutant's reading of the RTL). A tile's reset clears only its crossing sequencer, ``alg_valid`` and its configuration port's request flag, and every crossing starts after a ``run`` write that follows the release, so the sequencer's state is reloaded first. The only visible difference is whether a tile write issued in the cycle ``rst_n`` is asserted lands, which the interface leaves open.
+     - Listed as a survivor of the top's mutants check (run r10).
+   * - DR-30
+     - The bench held ``test_mode`` at 0 in every run, so a reset synchronizer whose bypass never opened went unseen, and the interface did not say what ``test_mode`` does to the resets.
+     - minor
+     - The interface states that with ``test_mode`` at 1 both resets act at once on assertion and release. A run releases each reset in test mode and checks READY and the first ``dec_valid`` on the stated cycles.
+     - ``top:test_mode_reset`` (a bypass held closed makes READY and ``dec_valid`` two cycles late).
+

@@ -224,6 +224,12 @@ top passed their benches, coverage and mutation checks on it, and the tile
 passed its whole sign-off. A later RTL change needs a reason from a sign-off
 report, a review finding or a failing test, named in its commit.
 
+One change followed the freeze. The reset synchronizers' test bypass
+(``gtl_reset_sync``) is now an instantiated inverter and OA22, in place of a
+synthesized mux that the layout flow used to rewrite (commit 5de1e5c, from the
+crossings report of run r05 and review finding DR-27). It touches the top
+only, and the outline below is unchanged.
+
 The outline at the 52% starting utilization of the tile, from the frozen RTL
 at 15 slots:
 
