@@ -18,9 +18,16 @@ r04      tile sign-off, PASS     6c8167e  +29.3     0         +6.2       0      
 r05      top sign-off, FAIL      2470329  -1.2      -1.2      +7.0       0         0    5,605
 r06      top sign-off, rebuilt   438f14a  +34.7     0         +5.5       0         0    5,487
 r07      top sign-off, PASS      438f14a  +34.7     0         +5.5       0         0    5,487
+r08      clean, top FAIL         4558075  +23.1     0         +4.0       0         0    5,513
+r09      top, partial sign-off   0a39da6  +29.9     0         +5.4       0         n/a  n/a
+r10      clean release, PASS     0a39da6  +29.9     0         +5.4       0         0    5,418
 =======  ======================  =======  ========  ========  =========  ========  ===  ==========
 
 Runs r01 to r03 B used flow scripts that were committed later, in 6c8167e, and
 runs r05 to r07 top flow scripts committed in f1337ba; the commit named for
 them is that of their RTL. Areas are cell areas, of the top's own cells at the top. r01 gives
-the 15-slot estimate before placement, and r02 the tile at 16 slots.
+the 15-slot estimate before placement, and r02 the tile at 16 slots. Runs
+r08 and r10 are ``make signoff`` on a fresh clone of the commit named, both
+levels and the own checks. Their rows give the top, since the tile's layout
+is that of r04 in both. Run r09 ran part of the top's sign-off on the
+layout that r10 then rebuilt exactly.
