@@ -37,6 +37,15 @@ same as in runs r04 and r08, and the top's is the one that run r09 checked in
 part, since the flow rebuilds each exactly (equal DEF files). Nothing was
 pending.
 
+.. image:: img/gtl_top_gds.png
+   :width: 720
+
+The routed top from the merged GDS (M3 to M5 and M7), and the routed tile
+with its straps and clock wires:
+
+.. image:: img/gtl_tile_final.png
+   :width: 480
+
 Sign-off figures
 ----------------
 
