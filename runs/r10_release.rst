@@ -183,8 +183,17 @@ u_tile_7   5.94    0.45 / 0.61 / 1.06     0.45 / 0.75 / 1.20
 
 Every tile's worst point is its own ``clkbuf_leaf_6_clk`` (BUFx12) at
 (74.74, 44.55) um in the tile, and the rest of each tile stays at or below
-about 0.3% of its own. The stress-stream power of the maps' window is lower
-than sign-off's 72.23 mW for the whole stream.
+about 0.3% of its own.
+
+The maps scale the power of a window of the stress stream simulated on both
+final netlists, 57.35 mW, so their 1.25 times is 71.7 mW. Sign-off's power
+of 72.23 mW counts each tile at the 7.857 mW of the tile bench's own
+workload, where the tiles draw 5.66 to 6.13 mW in the top's stream. Scaled
+to 1.25 times sign-off's figure (90.3 mW), the worst tile would read about
+1.5%, still half the limit. The maps' own solution of the top's grid reads
+the two margin buffers above at 1.96% and 2.09% of stress power, over the
+2.0% top share that sign-off judges at 1.81% and 1.88% there, so the project's
+solver is the pessimistic one, and the margins are the place to watch.
 
 .. image:: img/ir_die_VSS.png
    :width: 640
