@@ -2,7 +2,7 @@ source flow/views/common.tcl
 set mode $::env(MODE)
 set source_sdc constraints/$design.$mode.sdc
 
-# The port budgets take a reference pin from the helper of the sign-off
+# The port budgets take a reference pin from the SDC procedures of the sign-off
 # install. The written file names that pin, so that each corner's own clock
 # arrival counts, and needs nothing but itself.
 load_routed SS $source_sdc
