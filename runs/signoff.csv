@@ -16,16 +16,16 @@ gtl_tile,wire_length_um,214440
 gtl_top,bench_crossing_cycles,30
 gtl_top,bench_stream_end_ns,39943.1
 gtl_top,bench_stream_start_ns,14983.1
-gtl_top,cell_area_um2,5486.86
+gtl_top,cell_area_um2,5417.68
 gtl_top,core_area_um2,101785
 gtl_top,die_area_um2,103340
 gtl_top,excepted_endpoints,248
 gtl_top,exceptions,6
-gtl_top,hold_slack_ns,0.005456
+gtl_top,hold_slack_ns,0.005396
 gtl_top,max_delays_ns,10.8316
 gtl_top,period_ns,0.8316
-gtl_top,power_mw,72.039
-gtl_top,setup_slack_ns,0.034728
-gtl_top,synth_cells,21718
+gtl_top,power_mw,72.2333
+gtl_top,setup_slack_ns,0.029859
+gtl_top,synth_cells,21582
 gtl_top,timed_endpoints,31284
-gtl_top,wire_length_um,579255
+gtl_top,wire_length_um,574381
