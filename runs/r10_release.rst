@@ -35,7 +35,10 @@ beside it.
 Both ``report.json`` files give ``"release": true``. The tile's layout is the
 same as in runs r04 and r08, and the top's is the one that run r09 checked in
 part, since the flow rebuilds each exactly (equal DEF files). Nothing was
-pending.
+pending. The record check passed against the figures of run r07. The top's
+figures were then written to ``runs/signoff.csv`` by ``signoff run --record``
+on the size, placement, slack, power and routing checks of this build, which
+gave the same figures.
 
 .. image:: img/gtl_top_gds.png
    :width: 720
