@@ -42,7 +42,7 @@ rows DR-27 to DR-30 from a reading of the signed-off design before hand-off.
      - A clock gate closed during reset kept the engine's valids from being reset, giving an extra decision on netlists.
      - serious
      - Flops with a reset sit on an ungated clock or behind a gate whose enable includes the reset.
-     - ``tile:reset_traffic`` counts one ``alg_valid`` per crossing. Sign-off ``gatesim`` from random and all-ones starts at both levels (runs r04 and r06).
+     - ``tile:reset_traffic`` counts one ``alg_valid`` per crossing. Sign-off ``gatesim`` from random and all-ones starts at both levels (runs r04, r06 and r10).
    * - DR-6
      - An algorithm term with empty masks was true, so unused terms fired every crossing.
      - moderate
@@ -72,12 +72,12 @@ rows DR-27 to DR-30 from a reading of the signed-off design before hand-off.
      - Shift hold on gated flops was repaired nowhere, because a gate held open passes no edge in the flow's timer.
      - moderate
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, the AXI-domain flops have their own chain.
-     - Sign-off in ``shift`` at the fast corner (runs r04 and r06) and ``make scan-shift`` through all 36 chains.
+     - Sign-off in ``shift`` at the fast corner (runs r04, r06 and r10) and ``make scan-shift`` through all 36 chains.
    * - DR-12
      - The ``axi_clk`` tree reached its registers about 220 ps before the core tree, so every AXI-to-core path needed hold delay.
      - moderate
      - Root delay on the ``axi_clk`` tree up to the core tree's mean arrival, residual skew reported.
-     - The top's clock tree report and hold at FF (run r06).
+     - The top's clock tree report and hold at FF (runs r06 and r10).
    * - DR-13
      - An unregistered configuration read-back took about 1,180 ps against 832.
      - moderate
@@ -87,7 +87,7 @@ rows DR-27 to DR-30 from a reading of the signed-off design before hand-off.
      - The top's IR share had no power figure behind it.
      - moderate
      - Split of 0.4% tile and 2.0% top at stress power, bumps feeding over their pad footprint, M8 and M9 straps of at least 1.6 um.
-     - Sign-off ``ir`` at both levels (runs r04 and r06) and ``make ir-maps``.
+     - Sign-off ``ir`` at both levels (runs r04, r06 and r10) and ``make ir-maps``.
    * - DR-15
      - Phi of 144 and above could wrap differently in model and RTL.
      - minor
