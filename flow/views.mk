@@ -3,7 +3,7 @@
 # each with the reports of its checks. work/ holds what the checks compare.
 VIEWS = build/views
 VIEW_CORNERS = SS TT FF
-VIEW_CHECK_CORNERS = SS FF
+VIEW_CHECK_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_LEVELS = tile top
 VIEW_TCL = flow/views/common.tcl $(KIT)
