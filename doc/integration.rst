@@ -488,8 +488,7 @@ Nothing has measured these:
 * the drop ahead of the pads, in the package and the chip,
 * any skew between the two clock pins,
 * capture and at-speed test,
-* the TT Liberty models and the netlists under ``build/views/``, which the
-  views checks leave out.
+* the netlists under ``build/views/``, which the views checks leave out.
 
 Views
 -----
@@ -534,10 +533,10 @@ every one passed. The logs are in ``build/views/logs/``.
      - pins, outline, supply shapes and obstructions, against the layout
      - 746 pins, 154 supply shapes a rail on M6, obstructions M1 to M6
      - 1,287 pins, 22 supply shapes a rail on M9, obstructions M1 to M9
-   * - Liberty, SS and FF
+   * - Liberty, SS, TT and FF
      - worst setup, hold, late and early slack at every port, model in a wrapper against the routed design, within 2 ps
      - 1,483 arcs, at most 1.03 ps apart
-     - 2,550 arcs, at most 0.90 ps apart
+     - 2,550 arcs, at most 0.95 ps apart
    * - SDC, func and shift
      - endpoints, worst slack of each path group and slack at every port at SS, written file against the committed one, within 0.1 ps
      - 1,482 port slacks, 0.000 ps apart

@@ -231,8 +231,14 @@ written constraints. The written SDC keeps each port delay's reference pin
 reconvergence credit from that pin (15.2 ps on ``alg_valid``). The top's
 Liberty model cannot hold the ``set_max_delay -ignore_clock_latency`` bound
 on ``rst_n`` and ``s_axi_aresetn``, which its check times as plain inputs,
-so the integrator must carry that bound in the SDC. TT models were written
-but not checked.
+so the integrator must carry that bound in the SDC. The TT models were
+checked after the run, once the check had taken TT as well, on the same
+build:
+
+.. code-block:: text
+
+   views-liberty gtl_tile TT: PASS 1483 arcs, largest difference -0.46 ps (late cfg_rdata[24]), tolerance 2.0 ps
+   views-liberty gtl_top TT: PASS 2550 arcs, largest difference -0.95 ps (late scan_out[23]), tolerance 2.0 ps
 
 Bad inputs
 ----------
