@@ -110,11 +110,14 @@ slots).
 
 A crossing is decided as follows:
 
-* it passes when ``run`` was 1 in every cycle from its start to its decision
-  and it is complete,
+* it passes when ``run`` is 1 in every cycle from the second after its
+  electron/photon word was at the ports through its prescale cycle (cycles 2
+  to ``9 + SLOTS``), and it is complete,
 * a passing crossing advances the prescale counter of every algorithm whose bit
   is 1, and ``dec_algo`` carries the prescaled bits,
-* ``dec_final_or`` is the OR of ``dec_algo``,
+* ``dec_final_or`` is 1 when at least one algorithm has its ``dec_algo`` bit
+  and its ``FINOR_MASK`` bit at 1, and no algorithm has its ``dec_algo`` bit
+  and its ``VETO_MASK`` bit at 1 (a veto wins over the mask),
 * a crossing that does not pass is decided with ``dec_final_or`` and
   ``dec_algo`` at 0, and advances no counter.
 
@@ -123,6 +126,20 @@ menu changed by clearing ``run``, writing and setting ``run`` again can never
 decide a crossing from a partly written menu.
 
 Between ``dec_valid`` pulses ``dec_final_or`` and ``dec_algo`` are 0.
+
+The masks act on the prescaled bits only. An algorithm that is blocked by its
+prescale, or masked by factor 0, neither enters the final-OR nor vetoes it.
+``dec_algo``, the prescale counts and ``dec_valid`` do not depend on the
+masks. A monitoring algorithm is one with its ``FINOR_MASK`` bit at 0: it is
+recorded in ``dec_algo`` and kept out of the final-OR. With both masks at
+their reset values (``FINOR_MASK`` all ones, ``VETO_MASK`` 0) ``dec_final_or``
+is the OR of ``dec_algo``, as in release 1.0.
+
+A crossing's prescale cycle is the cycle in which its fires are prescaled,
+``9 + SLOTS`` cycles after its electron/photon word was at the top's ports (24
+at 15 slots). The prescaled bits are registered at the end of it, the
+final-OR is formed from them and the masks in the next cycle, and
+``dec_valid`` comes two cycles after the prescale cycle.
 
 Link errors
 ~~~~~~~~~~~
@@ -196,6 +213,10 @@ address                          access        register
 0x0008                           RO, W clears  ``CROSSINGS``: accepted starts, 32 bits, wraps
 0x000C                           RO, W clears  ``INCOMPLETE``: incomplete crossings, 16 bits, saturates
 0x0010                           RO, W clears  ``DROPPED``: dropped words, 16 bits, saturates
+0x0020                           RW            ``FINOR_MASK`` algorithms 31:0, bit ``a`` is algorithm ``a``, reset all ones
+0x0024                           RW            ``FINOR_MASK`` algorithms 63:32, bit ``a`` is algorithm ``32 + a``, reset all ones
+0x0028                           RW            ``VETO_MASK`` algorithms 31:0, bit ``a`` is algorithm ``a``, reset 0
+0x002C                           RW            ``VETO_MASK`` algorithms 63:32, bit ``a`` is algorithm ``32 + a``, reset 0
 0x0100 + 4a (a = 0 to 63)        RW            ``PRESCALE[a]``: bits 23:0 factor, no reset
 0x8000 + 0x1000t + 0x40s + 4w    RW            slot ``s`` (below ``SLOTS``) of tile ``t``, word ``w`` (0 to 7)
 0x8800 + 0x1000t + 0x10i + 4w    RW            term ``i`` (0 to 31, algorithm ``i / 4``, term ``i % 4``) of tile ``t``, word ``w`` (0 to 2)
@@ -203,15 +224,34 @@ address                          access        register
 
 Writes to ``INFO`` are ignored with OKAY. A write with any strobe set clears a
 counter, and a write with no strobe set changes nothing. Counters are reset by
-``rst_n``. Bits not listed read as 0.
+``rst_n``. Bits not listed read as 0. A mask write changes exactly the bytes
+whose strobes are set, and a read gives the mask as held. Both masks are reset
+by ``rst_n``, and ``s_axi_aresetn`` leaves them as they are. The two masks
+come with release 1.1; in release 1.0 their addresses are unmapped.
 
 * A top register write lands at the ``clk`` edge that ends AXI cycle ``h``, and
-  a tile write one ``clk`` cycle later.
+  a tile write one ``clk`` cycle later. A write lands in ``clk`` cycle ``n``
+  when it is written at the edge that ends ``n``, so that the register holds
+  the new value from cycle ``n + 1``. A top register write lands in the second
+  ``clk`` cycle of AXI cycle ``h``, and every strobed byte lands at the same
+  edge.
 * An event that lands in the same cycle as a counter clear is counted, so the
   counter reads 1.
 * ``INCOMPLETE`` counts a crossing once, even with both words missing.
 * A factor write that lands in the cycle in which a fire is prescaled leaves
   that fire to the old factor and count, and the count ends at 0.
+* A mask write that lands in a crossing's prescale cycle or earlier applies to
+  that crossing's ``dec_final_or``. One that lands in the cycle after the
+  prescale cycle or later leaves that crossing to the old mask, and applies
+  from the next crossing.
+* A ``CONTROL`` write that clears ``run`` and lands in cycle ``8 + SLOTS`` of a
+  crossing or earlier cancels it. One that lands in the prescale cycle or
+  later leaves it to pass, so that a crossing can be decided after ``run`` has
+  fallen. A write that sets ``run`` lets a crossing pass only if it lands in
+  cycle 1 of the crossing or earlier.
+* Every mask word applies alone, in the order in which the writes land. A
+  change of several words that must act together, for example an algorithm
+  moved from the final-OR mask to the veto mask, is made with ``run`` at 0.
 
 Slot words
 ~~~~~~~~~~
@@ -319,7 +359,7 @@ synchronously inside, through a two-flop synchronizer in each domain.
 =================  ==========================  ==============================================
 reset              minimum low time            clears
 =================  ==========================  ==============================================
-``rst_n``          4 ``clk`` cycles            ``run``, the link checker, every crossing in flight, prescale counts, error counters, the decision register, the tiles' sequencers, the core side of the AXI handshake
+``rst_n``          4 ``clk`` cycles            ``run``, the link checker, every crossing in flight, prescale counts, error counters, ``FINOR_MASK`` (to all ones) and ``VETO_MASK`` (to 0), the decision register, the tiles' sequencers, the core side of the AXI handshake
 ``s_axi_aresetn``  2 AXI cycles (4 ``clk``)    the AXI slave and the core side of the AXI handshake
 =================  ==========================  ==============================================
 
@@ -336,7 +376,11 @@ domain see the reset on at least one of its own edges.
 * A transfer that has its handshake after the slave has seen the core reset is
   answered with SLVERR in the next AXI cycle.
 * The configuration, the prescale factors and the readout path keep their
-  contents through both resets.
+  contents through both resets. The two masks keep theirs through
+  ``s_axi_aresetn`` and return to their reset values with ``rst_n``. A mask
+  write in flight across ``rst_n`` may land after it, as any write may, so a
+  mask reads its reset value after ``rst_n`` unless such a write was in
+  flight.
 * After the core reset the first accepted electron/photon word starts a
   crossing, even less than 30 cycles after a start made before the reset.
   Words in the first 8 cycles after ``rst_n`` rises may be ignored, and later

@@ -239,3 +239,127 @@ outline    size (um)            area (um2)
 tile die   117.504 x 74.520     8,756.4
 top die    525.744 x 196.560    103,340.2
 =========  ===================  ===========
+
+Release 1.1
+-----------
+
+Release 1.1 adds the final-OR mask and the veto mask of the interface note
+(``FINOR_MASK`` at 0x0020 and 0x0024, ``VETO_MASK`` at 0x0028 and 0x002C). Run
+control uses the first for monitoring algorithms, which are recorded in
+``dec_algo`` and kept out of the final-OR, and the second for algorithms that
+suppress the final-OR of a crossing in which they pass their prescale. The
+change comes late, so it is made as an ECO on the routed top of release 1.0:
+the tiles, the pins, the outline and every placed cell of the top stay as
+signed off, and chip integration takes only the top's new timing models,
+netlists, parasitics and GDS.
+
+Logic
+~~~~~
+
+=====================  ==========  ============================  ==========================================
+register               flops       reset by ``rst_n``            module
+=====================  ==========  ============================  ==========================================
+``FINOR_MASK[63:0]``   64          all ones                      ``gtl_config_bus``, beside ``run``
+``VETO_MASK[63:0]``    64          0                             ``gtl_config_bus``
+=====================  ==========  ============================  ==========================================
+
+* Both masks are top registers of the configuration bus. Every strobed byte
+  of a write lands at the same edge as a ``CONTROL`` write, the one that ends
+  the AXI cycle of the handshake. The flops take their byte enable through a
+  data mux, with no clock gate, so the clock tree gains sinks only.
+* The AXI slave decodes the four words as mapped top registers. The read mux
+  of the top registers gains four words.
+* ``gtl_final_or`` forms ``accept`` (an algorithm in ``dec_algo`` with its
+  ``FINOR_MASK`` bit set) and ``veto`` (one with its ``VETO_MASK`` bit set)
+  from the prescaled bits, and the decision register takes ``accept`` and not
+  ``veto``. The prescaled flops capture at the end of the prescale cycle
+  (``9 + SLOTS``) and hold in the next, in which the AND-OR is evaluated, and
+  the decision register captures at the end of that cycle. A mask that lands
+  in the prescale cycle or earlier is therefore seen by that crossing, and one
+  that lands later is not. ``dec_algo``, ``dec_valid`` and the prescale counts
+  do not read the masks, and the latency stays ``11 + SLOTS``.
+* The new path is one register stage: 128 two-input AND functions and two
+  64-input OR trees from the prescaled flops and the mask flops to
+  ``dec_final_or``, about six gate levels over up to 300 um of the north
+  strip. With 95 ps clock-to-output, 40 ps a level, the wire at the rate of
+  the partition budgets (250 ps for 450 um), 5% derate, 25 ps of uncertainty
+  and 30 ps of setup, it needs about 580 ps of the 831.6 ps period.
+
+ECO
+~~~
+
+The RTL of release 1.0 stays in ``rtl/``, and the release 1.1 change, with the
+model, the vector generator and the top bench that test it, is kept as patches
+in ``eco/``. ``make eco`` applies them to a copy under the build folder,
+synthesizes the patched RTL with the script of release 1.0 and brings the
+change into the routed database of release 1.0 (``flow/top/eco.tcl``):
+
+* Every register whose next-state function differs between the two
+  synthesized netlists, and every new register, is found by simulating both
+  netlists' cones on the same random leaf values (``flow/top/eco_cones.py``).
+  Their cones are copied from the new netlist, with the register names kept
+  and the gates under new names. The old cones lose their loads and are swept
+  with the repair buffers on them. The equivalence check of sign-off then
+  proves the result against the new netlist.
+* Each new cell starts at the mean place of the cells that it connects to,
+  and is legalized into the nearest free sites with every cell of release 1.0
+  locked. In release 1.0 the prescaled flops lie at x 69 to 364 um and y 178
+  to 193 um, the top read register at x 265 to 282 um and y 164 to 182 um,
+  the AXI slave at x 322 to 397 um and y 171 to 195 um, and
+  ``dec_final_or`` at x 115 um on the north edge, so the mask flops and the
+  AND-OR trees fall among the prescaled flops, the read mux beside the top
+  read register and the decode beside the AXI slave. Fillers are taken out
+  for the ECO and put back under their own names wherever no new cell stands.
+* The 128 new flops hang on the leaf nets of the nearest release 1.0 flops
+  that the core clock reaches through buffers alone, never behind a clock
+  gate, at most four new flops to a leaf, so the tree gains sinks and no
+  buffer. Their scan enable comes from the same flops' scan enable nets.
+* They are scan flops and extend the top's shortest chain, the AXI-domain
+  chain on ``scan_in[35]`` (95 flops in release 1.0, 223 after), after its
+  last flop. In shift mode the clock controller puts the test clock on both
+  clock ports, so the chain stays on one clock and needs no lockup latch. The
+  flow's constraints time the hop from the last AXI flop to the first new
+  flop in functional mode, where the two clocks are timed together, and
+  routed repair gives it hold margin as it does every scan hop.
+* Repair is limited to the new cells and new buffers: every cell of release
+  1.0 is marked dont_touch for it. Then the changed nets are rerouted by
+  incremental global and detailed routing, the fill is mended and the GDS is
+  written.
+
+The sign-off configuration of release 1.1 (``signoff/gtl_top_eco.toml``)
+includes the locked limits of the top and the bumps, takes the new
+synthesized netlist as its reference, and compares the final layout with the
+routed top of release 1.0 for ports, pins, pin order, outline and placement.
+Its goals bound the ECO:
+
+================  ======================================================
+figure            bound
+================  ======================================================
+cells_added       at most 1,500
+cells_moved       0
+nets_rerouted     at most 2,199 (5% of the 43,996 nets of release 1.0)
+================  ======================================================
+
+Before the ECO, the rebuilt top of release 1.0 is compared with the one
+that was signed off (run r10) by the digest of its DEF, so that the ECO and
+its frozen comparison start from the signed-off layout.
+
+``make signoff`` builds both levels of release 1.0, signs off the tile, builds
+the ECO, signs off the ECO top and runs every own check on it, with the scan
+shift check expecting 223 flops on ``scan_in[35]``. The sign-off of the
+release 1.0 top remains a target of its own (``make signoff-top-1.0``). The
+ECO's figures go into ``runs/signoff.csv`` under ``gtl_top_eco``. CI cannot
+build the routed top within its time, so it runs the release 1.1 model tests,
+its bench, its coverage and mutants and the early sign-off of its
+synthesized netlist.
+
+Views
+~~~~~
+
+The pins, the outline, the power grid and the bumps do not change, so the
+LEF of the top must equal release 1.0's, and the tiles' views are the same.
+The LEF's obstructions cover whole routing layers over the core rather than
+following the routed shapes, and ``make views`` compares the two LEFs.
+The top's Liberty models (SS, TT, FF), SDC, netlists, SPEF and GDS are
+rebuilt from the ECO database. The scan chain on ``scan_in[35]`` grows from
+95 to 223 flops.
