@@ -62,13 +62,14 @@ check-slvt:
 # The chain lengths to expect are those that the stitch step logged.
 SCAN_NETLIST ?= $(call newest_stage_file,$(LEVEL_DIR),v)
 SCAN_TILE_NETLIST ?= $(call newest_stage_file,$(TILE),v)
+SCAN_TOP_LOG ?= $(TOP)/logs/place.log
 
 scan-shift:
 	$(check_level)
 	@status=0; \
 	$(call run_check,scan-shift,$(CHECKS)/$(LEVEL)/scan_shift.log,\
 	    python3 checks/scan_shift.py --level $(LEVEL) --netlist $(SCAN_NETLIST) --tile-netlist $(SCAN_TILE_NETLIST) \
-	    --tile-log $(TILE)/logs/place.log --top-log $(TOP)/logs/place.log \
+	    --tile-log $(TILE)/logs/place.log --top-log $(SCAN_TOP_LOG) \
 	    --folder $(CHECKS)/$(LEVEL)/scan_shift --sim "$(GATE_SIM)"); \
 	exit $$status
 

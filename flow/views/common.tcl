@@ -3,10 +3,13 @@ source flow/checks.tcl
 set_thread_count $::env(THREADS)
 
 # LEVEL
+# VIEW_SET names another layout of the same design, such as the top after an
+# ECO, whose views then go to a folder of that name.
 set design gtl_$::env(LEVEL)
-set build_dir build/$design
-set view_dir build/views/$design
-set work_dir build/views/work/$design
+set view_set [expr {[info exists ::env(VIEW_SET)] ? $::env(VIEW_SET) : $design}]
+set build_dir build/$view_set
+set view_dir build/views/$view_set
+set work_dir build/views/work/$view_set
 file mkdir $view_dir $work_dir
 if {$design eq "gtl_top"} {
     set top_layer M9

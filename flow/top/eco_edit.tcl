@@ -1,0 +1,719 @@
+set stage_corners {SS FF}
+source flow/top/setup.tcl
+source flow/scan.tcl
+lappend auto_path $::env(TCLLIB)
+package require json
+read_db $::env(ECO_START)
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set site [[lindex [$block getRows] 0] getSite]
+
+set channel [open $::env(ECO_EDITS)]
+set edits [json::json2dict [read $channel]]
+close $channel
+foreach kind {changed_outputs changed_enables} {
+    if {[llength [dict get $edits $kind]]} {
+        error "eco: $kind is not empty, and this stage changes registers only"
+    }
+}
+
+# SETTINGS
+set pull_limit 12
+set tap_buffer BUFx2_ASAP7_75t_R
+set clock_leaf_buffer BUFx12f_ASAP7_75t_L
+set strong_clock_buffers {^BUFx(12f|16f|24)_}
+set clock_leaf_limit 32
+set eco_bin 5.0                     ;# um, square
+set eco_bin_share 0.3               ;# of a bin's free area, for new cells
+
+# FILL
+# Every filler is taken out for the ECO and put back by name in the finish,
+# except where a new cell now stands.
+set fill_file $build_dir/eco_fill.txt
+set channel [open $fill_file w]
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        lassign [$inst getLocation] x y
+        puts $channel [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+close $channel
+puts "eco: $fillers fillers taken out"
+
+global_route -start_incremental
+
+# START CELLS
+foreach inst [$block getInsts] {
+    set start_cell([$inst getName]) 1
+}
+set channel [open $build_dir/eco_nets.txt w]
+foreach net [$block getNets] {
+    puts $channel [$net getName]
+}
+close $channel
+set touched_nets {}
+
+# LEAVES
+# A cone input maps to the net that the start layout already has for it. An
+# input port is read behind its port buffer.
+proc port_net {name} {
+    set net [[$::block findBTerm $name] getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    return [$iterm getNet]
+                }
+            }
+        }
+    }
+    return $net
+}
+
+proc pin_net {inst_name pin} {
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name in the start layout"
+    }
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block eco_pin_net_$::pin_net_count]
+        incr ::pin_net_count
+        $iterm connect $net
+    }
+    return $net
+}
+set pin_net_count 0
+
+set tie_count 0
+proc tie_net {value} {
+    set master [$::db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]]
+    set inst [odb::dbInst_create $::block $master eco_tie_$::tie_count]
+    set net [odb::dbNet_create $::block eco_tie_net_$::tie_count]
+    incr ::tie_count
+    [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
+    return $net
+}
+
+# A start net that the new logic reads feeds it through a buffer of its own
+# beside the net's driver, so that the start net gains one small load and its
+# own paths keep their timing.
+set tap_count 0
+proc tap {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set inst [odb::dbInst_create $::block [$::db findMaster $::tap_buffer] eco_tap_$::tap_count]
+    set output [odb::dbNet_create $::block eco_tap_net_$::tap_count]
+    incr ::tap_count
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    if {$driver ne ""} {
+        set ::position($inst) [$driver getLocation]
+    } else {
+        set port [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+        set box [$port getBBox]
+        set ::position($inst) [list [$box xMin] [$box yMin]]
+    }
+    set ::isolation_tap($inst) 1
+    return $output
+}
+
+set net_count 0
+proc eco_net {name} {
+    global net_map edits
+    if {[info exists net_map($name)]} {
+        return $net_map($name)
+    }
+    set leaves [dict get $edits nets]
+    if {[dict exists $leaves $name]} {
+        set leaf [dict get $leaves $name]
+        if {[dict exists $leaf register]} {
+            set net [pin_net [dict get $leaf register] [dict get $leaf pin]]
+        } elseif {[dict exists $leaf port]} {
+            set net [port_net [dict get $leaf port]]
+        } elseif {[dict exists $leaf const]} {
+            set net [tie_net [dict get $leaf const]]
+        } elseif {[dict exists $leaf macro]} {
+            set net [pin_net [dict get $leaf macro] [dict get $leaf pin]]
+        } elseif {[dict exists $leaf clock_gate]} {
+            set net [pin_net [dict get $leaf clock_gate] [dict get $leaf pin]]
+        } elseif {[dict exists $leaf layout_net]} {
+            set net [$::block findNet [dict get $leaf layout_net]]
+            if {$net eq "NULL"} {
+                error "eco: no net [dict get $leaf layout_net] in the start layout"
+            }
+        } else {
+            error "eco: leaf $name has no known kind: $leaf"
+        }
+        if {[dict exists $leaf register] && ![info exists ::start_cell([dict get $leaf register])]} {
+            set net_map($name) $net
+            return $net
+        }
+        lappend ::touched_nets $net
+        set net [tap $net]
+    } else {
+        set net [odb::dbNet_create $::block eco_net_$::net_count]
+        incr ::net_count
+    }
+    set net_map($name) $net
+    return $net
+}
+
+# NEW REGISTERS
+# Scan flops from the start, as the flow makes them after its floorplan. Clock,
+# scan enable and scan input are joined once they are placed.
+set new_flops {}
+foreach register [dict get $edits new_registers] {
+    set cell [dict get $register cell]
+    if {![regexp "^${plain_flop}_(.*)\$" $cell -> threshold]} {
+        error "eco: new register [dict get $register name] is a $cell"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster ${scan_flop}_$threshold] [dict get $register name]]
+    lappend new_flops $inst
+}
+
+# CONES
+set cell_count 0
+set new_cells {}
+foreach cell [dict get $edits cells] {
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $cell cell]] eco_cell_$cell_count]
+    incr cell_count
+    foreach direction {inputs outputs} {
+        dict for {pin name} [dict get $cell $direction] {
+            [$inst findITerm $pin] connect [eco_net $name]
+        }
+    }
+    lappend new_cells $inst
+}
+foreach inst $new_flops register [dict get $edits new_registers] {
+    [$inst findITerm D] connect [eco_net [dict get $register d]]
+    pin_net [$inst getName] QN
+}
+
+# CHANGED REGISTERS
+# Each takes its new cone, and the old cone, with its repair buffers, is
+# removed as far as nothing else reads it.
+proc sweep {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            return
+        }
+        lappend drivers $inst
+    }
+    set inputs {}
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        lappend ::removed_cells [$inst getName]
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        lappend ::touched_nets $input
+        sweep $input
+    }
+}
+set removed_cells {}
+foreach register [dict get $edits changed_registers] {
+    set inst [$block findInst [dict get $register name]]
+    if {$inst eq "NULL"} {
+        error "eco: changed register [dict get $register name] is not in the start layout"
+    }
+    set iterm [$inst findITerm D]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [eco_net [dict get $register d]]
+    sweep $old
+}
+puts "eco: [llength $new_flops] new flops, $cell_count cone cells, $tie_count ties,\
+    [llength [dict get $edits changed_registers]] changed registers, [llength $removed_cells] cells removed"
+set channel [open $report_dir/eco.removed.txt w]
+puts $channel [join [lsort $removed_cells] \n]
+close $channel
+
+# PLACEMENT
+# Each new cell starts at the mean of what it connects to, the start cells
+# that drive or read its nets and the other new cells, and is then legalized
+# into free sites with every start cell locked. Nets of many pins (write data,
+# byte enables) pull nothing, since they would gather every mask flop at one
+# place.
+set new_insts {}
+foreach inst [$block getInsts] {
+    if {![info exists start_cell([$inst getName])]} {
+        lappend new_insts $inst
+    }
+}
+proc anchors {net} {
+    set points {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![info exists ::start_cell([$inst getName])]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {[$iterm isOutputSignal]} {
+            lappend points [list $x $y]
+        } else {
+            lappend loads [list $x $y]
+        }
+    }
+    if {[llength $loads] <= 8} {
+        lappend points {*}$loads
+    }
+    return $points
+}
+foreach inst $new_insts {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets $net
+        }
+    }
+    set cell_nets($inst) {}
+    foreach net [lsort -unique $nets] {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= $pull_limit} {
+            lappend cell_nets($inst) $net
+        }
+    }
+}
+foreach inst $new_insts {
+    foreach net $cell_nets($inst) {
+        if {![info exists net_anchors($net)]} {
+            set net_anchors($net) [anchors $net]
+            set net_cells($net) {}
+        }
+        lappend net_cells($net) $inst
+    }
+}
+for {set round 0} {$round < 40} {incr round} {
+    foreach inst $new_insts {
+        if {[info exists isolation_tap($inst)]} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set weight 0
+        foreach net $cell_nets($inst) {
+            set points $net_anchors($net)
+            foreach other $net_cells($net) {
+                if {$other ne $inst && [info exists position($other)]} {
+                    lappend points $position($other)
+                }
+            }
+            if {[llength $points]} {
+                set net_x 0.0
+                set net_y 0.0
+                foreach point $points {
+                    set net_x [expr {$net_x + [lindex $point 0]}]
+                    set net_y [expr {$net_y + [lindex $point 1]}]
+                }
+                set sum_x [expr {$sum_x + $net_x / [llength $points]}]
+                set sum_y [expr {$sum_y + $net_y / [llength $points]}]
+                incr weight
+            }
+        }
+        if {$weight} {
+            set position($inst) [list [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]]
+        }
+    }
+}
+set die [$block getDieArea]
+set strip_y [expr {[$die yMax] - [ord::microns_to_dbu [expr {$core_margin + $north_strip / 2}]]}]
+foreach inst $new_insts {
+    if {![info exists position($inst)]} {
+        set position($inst) [list [expr {([$die xMin] + [$die xMax]) / 2}] $strip_y]
+    }
+}
+
+# SPREADING
+# The mean places crowd the middle of the strip, where the start layout is
+# densest, and the wires of a crowded patch make the router move many of
+# their neighbours. Each new cell therefore takes the nearest bin of the
+# core that still has room, filled to a share of its free area, before
+# legalization.
+set bin [ord::microns_to_dbu $eco_bin]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {![info exists start_cell([$inst getName])]} {
+        continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= ([$box xMax] - 1) / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= ([$box yMax] - 1) / $bin} {incr y} {
+            set overlap [expr {(min([$box xMax], ($x + 1) * $bin) - max([$box xMin], $x * $bin))
+                * double(min([$box yMax], ($y + 1) * $bin) - max([$box yMin], $y * $bin))}]
+            if {[info exists used($x,$y)]} {
+                set used($x,$y) [expr {$used($x,$y) + $overlap}]
+            } else {
+                set used($x,$y) $overlap
+            }
+        }
+    }
+}
+proc bin_room {x y} {
+    global bin core used eco_bin_share room
+    if {![info exists room($x,$y)]} {
+        set width [expr {min([$core xMax], ($x + 1) * $bin) - max([$core xMin], $x * $bin)}]
+        set height [expr {min([$core yMax], ($y + 1) * $bin) - max([$core yMin], $y * $bin)}]
+        set free [expr {max(0, $width) * double(max(0, $height)) - ([info exists used($x,$y)] ? $used($x,$y) : 0)}]
+        set room($x,$y) [expr {$eco_bin_share * max(0.0, $free)}]
+    }
+    return $room($x,$y)
+}
+set order {}
+foreach inst $new_insts {
+    lappend order [list $inst [expr {[[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]]
+}
+foreach item [lsort -real -decreasing -index 1 $order] {
+    lassign $item inst area
+    lassign $position($inst) x y
+    set home_x [expr {int($x) / $bin}]
+    set home_y [expr {int($y) / $bin}]
+    set found 0
+    for {set reach 0} {!$found && $reach < 40} {incr reach} {
+        for {set dx -$reach} {!$found && $dx <= $reach} {incr dx} {
+            set dy_room [expr {$reach - abs($dx)}]
+            foreach dy [lsort -unique [list $dy_room [expr {-$dy_room}]]] {
+                if {[bin_room [expr {$home_x + $dx}] [expr {$home_y + $dy}]] >= $area} {
+                    set bin_x [expr {$home_x + $dx}]
+                    set bin_y [expr {$home_y + $dy}]
+                    set found 1
+                    break
+                }
+            }
+        }
+    }
+    if {!$found} {
+        error "eco: no room near [$inst getName]"
+    }
+    set room($bin_x,$bin_y) [expr {$room($bin_x,$bin_y) - $area}]
+    if {$bin_x != $home_x || $bin_y != $home_y} {
+        set x [expr {($bin_x + 0.5) * $bin}]
+        set y [expr {($bin_y + 0.5) * $bin}]
+    }
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+set held_status [dict create]
+foreach inst [$block getInsts] {
+    if {[info exists start_cell([$inst getName])]} {
+        dict set held_status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+puts "eco: [llength $new_insts] new cells placed"
+
+# CLOCK AND SCAN ENABLE
+# Each new flop is grouped with the nearest start flop that the core clock
+# reaches through buffers alone, by the net that drives that flop's leaf
+# buffer. Every group gets a leaf buffer of its own on that net, so that the
+# leaves of release 1.0 keep their loads, slews and arrivals. The scan enable
+# comes from the same start flop.
+proc ungated_core {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach port [$net getBTerms] {
+            return [expr {[$port getName] eq "clk"}]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set iterm [[$driver getInst] findITerm A]
+    }
+}
+set leaf_flops {}
+foreach inst [$block getInsts] {
+    if {[info exists start_cell([$inst getName])] && [string match ${scan_flop}_* [[$inst getMaster] getName]]
+            && [ungated_core [$inst findITerm CLK]]} {
+        lappend leaf_flops $inst
+    }
+}
+# A leaf buffer of its own hangs on a tree net with a strong driver, so that
+# its input load does not slow the start flops below a weak one.
+proc strong_parent {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [regexp $::strong_clock_buffers [[$driver getMaster] getName]]
+                || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+set clock_groups [dict create]
+foreach inst $new_flops {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach flop $leaf_flops {
+        lassign [$flop getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $flop
+            set best_distance $distance
+        }
+    }
+    set leaf_driver ""
+    foreach iterm [[[$best findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_driver [$iterm getInst]
+        }
+    }
+    dict lappend clock_groups [strong_parent [[$leaf_driver findITerm A] getNet]] [list $inst $x $y]
+    [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+    lappend touched_nets [[$best findITerm SE] getNet]
+}
+set clock_count 0
+dict for {parent members} $clock_groups {
+    set members [lsort -integer -index 1 $members]
+    set chunks [expr {int(ceil([llength $members] / double($clock_leaf_limit)))}]
+    set per_chunk [expr {int(ceil([llength $members] / double($chunks)))}]
+    for {set first 0} {$first < [llength $members]} {incr first $per_chunk} {
+        set chunk [lrange $members $first [expr {$first + $per_chunk - 1}]]
+        set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] eco_clkbuf_$clock_count]
+        set net [odb::dbNet_create $block eco_clknet_$clock_count]
+        $net setSigType CLOCK
+        incr clock_count
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $chunk {
+            [[lindex $member 0] findITerm CLK] connect $net
+            set sum_x [expr {$sum_x + [lindex $member 1]}]
+            set sum_y [expr {$sum_y + [lindex $member 2]}]
+        }
+        $buffer setLocation [expr {round($sum_x / [llength $chunk])}] [expr {round($sum_y / [llength $chunk])}]
+        $buffer setPlacementStatus PLACED
+    }
+    lappend touched_nets $parent
+}
+detailed_placement
+puts "eco: new flops on $clock_count leaf buffers of their own under [dict size $clock_groups] nets of the core clock tree"
+
+# SCAN CHAIN
+# The new flops go into the top's shortest chain just ahead of its last flop,
+# which stays the flop that drives scan_out, so that the port's register and
+# its clock arrival are those of release 1.0. The new flops are taken by clock
+# leaf, so that most hops stay on one leaf net, with the leaves in a loop that
+# leaves the last flop's place westward along the upper half of the strip and
+# comes back along the lower half.
+# The top's chains are traced from scan_in to scan_out through buffers, and
+# their lengths logged as the flow's stitch step logs them.
+proc chain_hop {net depth} {
+    foreach port [$net getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+            return [list port [$port getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop $inst]
+        }
+        if {$depth > 0 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set hop [chain_hop [$output getNet] [expr {$depth - 1}]]
+                    if {[llength $hop]} {
+                        return $hop
+                    }
+                }
+            }
+        }
+    }
+    return {}
+}
+# The flop that ends a chain.
+proc chain_last {index} {
+    set net [[$::block findBTerm scan_in\[$index\]] getNet]
+    set last ""
+    while {1} {
+        set hop [chain_hop $net 64]
+        if {![llength $hop]} {
+            error "eco: scan chain $index breaks after [$last getName]"
+        }
+        if {[lindex $hop 0] eq "port"} {
+            return $last
+        }
+        set last [lindex $hop 1]
+        set net [[$last findITerm QN] getNet]
+    }
+}
+set chain_index [expr {$chain_first + $chain_count - 1}]
+set last_flop [chain_last $chain_index]
+lassign [$last_flop getLocation] last_x last_y
+set leaves [dict create]
+foreach inst $new_flops {
+    dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+}
+set upper {}
+set lower {}
+set middle_y 0.0
+foreach inst $new_flops {
+    set middle_y [expr {$middle_y + [lindex [$inst getLocation] 1] / double([llength $new_flops])}]
+}
+dict for {net members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set distance [expr {abs($centre_x - $last_x)}]
+    if {$sum_y / [llength $members] >= $middle_y} {
+        lappend upper [list $members $distance]
+    } else {
+        lappend lower [list $members $distance]
+    }
+}
+set order {}
+foreach group [concat [lsort -real -index 1 $upper] [lsort -real -decreasing -index 1 $lower]] {
+    set members {}
+    foreach inst [lindex $group 0] {
+        lassign [$inst getLocation] x y
+        lappend members [list $inst $x $y]
+    }
+    foreach flop [serpentine $members [ord::microns_to_dbu $chain_sweep_height]] {
+        lappend order [lindex $flop 0]
+    }
+}
+set rejoin [$last_flop findITerm SI]
+set chain_tail [$rejoin getNet]
+set previous $chain_tail
+foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+}
+$rejoin disconnect
+$rejoin connect $previous
+lappend touched_nets $chain_tail $previous
+set channel [open $build_dir/eco_chain.txt w]
+puts $channel [$chain_tail getName]
+close $channel
+
+# The top's chains are traced from scan_in to scan_out through buffers, and
+# their lengths logged as the flow's stitch step logs them.
+for {set index $chain_first} {$index < $chain_first + $chain_count} {incr index} {
+    set net [[$block findBTerm scan_in\[$index\]] getNet]
+    set length 0
+    while {1} {
+        set hop [chain_hop $net 64]
+        if {![llength $hop]} {
+            error "eco: scan chain $index breaks after $length flops"
+        }
+        if {[lindex $hop 0] eq "port"} {
+            break
+        }
+        incr length
+        set net [[[lindex $hop 1] findITerm QN] getNet]
+    }
+    if {[lindex $hop 1] ne "scan_out\[$index\]"} {
+        error "eco: scan chain $index ends at [lindex $hop 1]"
+    }
+    puts "scan chain $index: $length flops"
+}
+
+# REROUTED NETS
+# Nets whose pins changed lose their wires and are routed again.
+set rerouted 0
+foreach net [lsort -unique $touched_nets] {
+    if {[catch {$net getName}]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: wires of $rerouted start nets taken out"
+global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+
+# REPAIR
+# On the global routes, before any new wire is laid, so that weak gates on
+# long new nets are sized and buffered. Every start cell and start net is
+# dont_touch, except the net that now also feeds the first new scan flop, so
+# repair changes new logic alone.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![info exists start_cell([$inst getName])]} {
+        lappend new_cells [$inst getName]
+    }
+}
+set channel [open $build_dir/eco_nets.txt]
+set start_nets [dict create]
+foreach name [split [string trim [read $channel]] \n] {
+    dict set start_nets $name 1
+}
+close $channel
+set new_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $start_nets [$net getName]] || $net eq $chain_tail} {
+        lappend new_nets [$net getName]
+    }
+}
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells $new_cells]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets $new_nets]
+estimate_parasitics -global_routing
+read_built_sdc $flow_sdc $build_dir/logs/eco_edit.sdc.log
+global_route -start_incremental
+repair_timing -setup
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes SS -through [get_pins eco_cell_*/*] -group_path_count 10 -format end -digits 1 \
+    > $report_dir/eco_edit.timing.rpt
+
+check_placement -verbose -report_file_name $report_dir/eco_edit.legal.rpt
+
+set channel [open $build_dir/eco_status.txt w]
+puts $channel $held_status
+close $channel
+write_db $build_dir/eco_edit.odb
