@@ -1,15 +1,17 @@
 diff -ru a/model/gtl_top_model.py b/model/gtl_top_model.py
 --- a/model/gtl_top_model.py
 +++ b/model/gtl_top_model.py
-@@ -6,6 +6,7 @@
+@@ -5,7 +5,9 @@
+ ALGORITHMS = 64
  ALGORITHMS_PER_TILE = 8
  SPACING = 30                           # cycles between accepted starts, at least
++RUN_FIRST = 2                          # first cycle of a crossing that needs run, the last is its prescale cycle
  FACTOR_MASK = 0xFFFFFF
 +ALL_ALGORITHMS = (1 << ALGORITHMS) - 1
  OKAY, SLVERR = 0, 2
  
  # ADDRESS MAP
-@@ -14,6 +15,8 @@
+@@ -14,6 +16,8 @@
  CROSSINGS = 0x0008
  INCOMPLETE = 0x000C
  DROPPED = 0x0010
@@ -18,7 +20,7 @@ diff -ru a/model/gtl_top_model.py b/model/gtl_top_model.py
  PRESCALE = 0x0100
  TILE_BASE = 0x8000
  TILE_STRIDE = 0x1000
-@@ -28,11 +31,20 @@
+@@ -28,11 +32,20 @@
  SATURATES = {"crossings": False, "incomplete": True, "dropped": True}
  WIDTHS = {"crossings": 32, "incomplete": 16, "dropped": 16}
  
@@ -39,7 +41,7 @@ diff -ru a/model/gtl_top_model.py b/model/gtl_top_model.py
  def slot_address(tile, slot, word):
      return TILE_BASE + TILE_STRIDE * tile + SLOT_WINDOW * slot + 4 * word
  
-@@ -58,7 +70,7 @@
+@@ -58,7 +71,7 @@
      """Where a byte address goes: ("register", address), ("prescale", a), ("tile", t, word) or None."""
      address &= 0xFFFC
      if address < 0x1000:
@@ -48,7 +50,7 @@ diff -ru a/model/gtl_top_model.py b/model/gtl_top_model.py
              return ("register", address)
          if PRESCALE <= address < PRESCALE + 4 * ALGORITHMS:
              return ("prescale", (address - PRESCALE) // 4)
-@@ -103,6 +115,7 @@
+@@ -103,6 +116,7 @@
      complete: bool = True
      run_held: bool = True
      maybe: bool = False                # start accepted or not, depending on the reset release
@@ -56,7 +58,7 @@ diff -ru a/model/gtl_top_model.py b/model/gtl_top_model.py
  
  
  @dataclasses.dataclass
-@@ -119,8 +132,9 @@
+@@ -119,8 +133,9 @@
  class GtlTop:
      """The top: link checker, run, prescale, final-OR and the registers, stepped one clk cycle at a time.
  
@@ -68,7 +70,7 @@ diff -ru a/model/gtl_top_model.py b/model/gtl_top_model.py
      """
  
      def __init__(self, slots=None, tile_factory=None):
-@@ -128,6 +142,7 @@
+@@ -128,6 +143,7 @@
          factory = tile_factory or _tile_factory(self.slots)
          self.tiles = [factory() for _ in range(TILES)]
          self.latency = decision_latency(self.slots)
@@ -76,7 +78,7 @@ diff -ru a/model/gtl_top_model.py b/model/gtl_top_model.py
          self.factors = [0] * ALGORITHMS
          self.cycle = 0
          self.reset_core()
-@@ -137,11 +152,15 @@
+@@ -137,11 +153,15 @@
          self.run = 0
          self.counts = [0] * ALGORITHMS
          self.counters = {name: [0, 0] for name in WIDTHS}
@@ -92,7 +94,7 @@ diff -ru a/model/gtl_top_model.py b/model/gtl_top_model.py
      # REGISTERS
      def access(self, write, address, data=0, strobe=0xF):
          """One AXI access: (resp, read data)."""
-@@ -170,6 +189,14 @@
+@@ -170,6 +190,14 @@
              return OKAY, self.run
          if register == INFO:
              return OKAY, 0 if write else self.slots | TILES << 8
@@ -107,7 +109,16 @@ diff -ru a/model/gtl_top_model.py b/model/gtl_top_model.py
          name = COUNTERS[register]
          if write:
              if strobe:
-@@ -257,10 +284,15 @@
+@@ -228,7 +256,7 @@
+         if not rule:
+             self._count("dropped", maybe=uncertain)
+             return
+-        crossing = Crossing(cycle, cycle + self.latency, [data, 0, 0], run_held=bool(self.run), maybe=uncertain)
++        crossing = Crossing(cycle, cycle + self.latency, [data, 0, 0], maybe=uncertain)
+         if uncertain:
+             self.last_maybe_start = cycle
+         else:
+@@ -257,17 +285,26 @@
                  self.counts[algorithm] += 1
          return passed
  
@@ -124,10 +135,12 @@ diff -ru a/model/gtl_top_model.py b/model/gtl_top_model.py
  
      def step(self, valid=False, obj_type=0, data=0, uncertain=False):
          """One clk cycle with this word at the ports. Returns the decision whose dec_valid is in this cycle."""
-@@ -268,6 +300,9 @@
+         cycle = self.cycle
          self._link(cycle, bool(valid), obj_type & 3, data, uncertain)
          for crossing in self.flight:
-             crossing.run_held = crossing.run_held and bool(self.run)
+-            crossing.run_held = crossing.run_held and bool(self.run)
++            if RUN_FIRST <= cycle - crossing.start <= self.prescale_delay:
++                crossing.run_held = crossing.run_held and bool(self.run)
 +            # a mask write that lands in the prescale cycle still counts
 +            if cycle == crossing.start + self.prescale_delay + 1:
 +                crossing.masks = dict(self.masks)
@@ -137,7 +150,86 @@ diff -ru a/model/gtl_top_model.py b/model/gtl_top_model.py
 diff -ru a/model/test_gtl_top_model.py b/model/test_gtl_top_model.py
 --- a/model/test_gtl_top_model.py
 +++ b/model/test_gtl_top_model.py
-@@ -388,3 +388,229 @@
+@@ -283,23 +283,68 @@
+     assert model.counts[0] == 0
+ 
+ 
+-def test_run_set_after_the_start_decides_zero():
++def run_landing(model, start, landings, last, bits=1):
++    """Steps up to cycle last with a crossing at start; run takes landings[n] at the end of cycle n."""
++    words = {start: (1, 0, bits), start + 1: (1, 1, 0), start + 2: (1, 2, 0)}
++    decisions = []
++    while model.cycle <= last:
++        cycle = model.cycle
++        decisions.append(model.step(*words.get(cycle, (0, 0, 0))))
++        if cycle in landings:
++            model.access(True, top.CONTROL, landings[cycle])
++    return [d for d in decisions if d is not None]
++
++
++def test_run_set_landing_in_cycle_2_decides_zero():
+     model = fake_top()
+     model.access(True, top.prescale_address(0), 1)
+-    decisions = [model.step(1, 0, 1), model.step(1, 1, 0)]
+-    model.access(True, top.CONTROL, 1)
+-    decisions += [model.step(1, 2, 0)] + [model.step() for _ in range(27)]
++    decisions = run_landing(model, 0, {2: 1}, 29)
+     decisions += fires(model, [1])
+-    assert [d.algo for d in decisions if d is not None] == [0, 1]
++    assert [d.algo for d in decisions] == [0, 1]
+ 
+ 
+-def test_run_cleared_in_the_decision_cycle_decides_zero():
++def test_run_cleared_in_the_decision_cycle_leaves_it_to_pass():
+     model = fake_top()
+     start_run(model, {0: 1})
+-    decisions = [model.step(1, 0, 1)] + [model.step() for _ in range(model.latency - 1)]
+-    model.access(True, top.CONTROL, 0)
+-    decisions.append(model.step())
+-    assert [(d.cycle, d.algo) for d in decisions if d is not None] == [(model.latency, 0)]
++    decisions = run_landing(model, 0, {model.latency - 1: 0}, model.latency)
++    assert [(d.cycle, d.algo, d.passed) for d in decisions] == [(model.latency, 1, True)]
++
++
++@pytest.mark.parametrize("slots", [12, 15, 20])
++@pytest.mark.parametrize("offset", range(-3, 4))
++def test_run_clear_landing_around_the_prescale_cycle(slots, offset):
++    model = fake_top(slots)
++    start_run(model, {0: 1, 1: 2})
++    landing = 9 + slots + offset
++    decisions = run_landing(model, 4, {4 + landing: 0}, 4 + model.latency, bits=0b11)
++    passed = offset >= 0
++    assert [(d.final_or, d.algo, d.passed) for d in decisions] == [(int(passed), int(passed), passed)]
++    assert model.counts == [0, int(passed)] + [0] * 62
++
++    # the next two fires of the factor 2 algorithm show its count
++    model.access(True, top.CONTROL, 1)
++    idle(model, top.SPACING)
++    decisions = fires(model, [0b10, 0b10])
++    assert [d.algo for d in decisions] == ([0b10, 0] if passed else [0, 0b10])
++
++
++@pytest.mark.parametrize("slots", [12, 15, 20])
++@pytest.mark.parametrize("landing", range(-3, 5))
++def test_run_set_landing_around_the_start(slots, landing):
++    model = fake_top(slots)
++    model.access(True, top.prescale_address(0), 1)
++    decisions = run_landing(model, 6, {6 + landing: 1}, 6 + model.latency)
++    passed = landing <= 1
++    assert [(d.start, d.final_or, d.algo, d.passed) for d in decisions] == [(6, int(passed), int(passed), passed)]
++
++
++@pytest.mark.parametrize("low", range(-2, 30))
++def test_run_low_for_one_cycle_cancels_only_from_cycle_2_to_the_prescale_cycle(low):
++    model = fake_top()
++    start_run(model, {0: 1})
++    decisions = run_landing(model, 4, {4 + low - 1: 0, 4 + low: 1}, 4 + model.latency)
++    passed = not 2 <= low <= 9 + model.slots
++    assert [(d.algo, d.passed) for d in decisions] == [(int(passed), passed)]
+ 
+ 
+ def test_core_reset_cuts_crossings_in_flight():
+@@ -388,3 +433,229 @@
      # the veto-only term fires on empty candidates, except on the incomplete crossing
      assert [d.algo for d in decisions] == [1 << 19, 0, 1 << 19]
      assert model.counter_range("incomplete") == (1, 1)

@@ -1,7 +1,7 @@
 diff -ru a/tests/gen_top_cases.py b/tests/gen_top_cases.py
 --- a/tests/gen_top_cases.py
 +++ b/tests/gen_top_cases.py
-@@ -44,6 +44,10 @@
+@@ -44,21 +44,33 @@
      return cycle + (cycle & 1)
  
  
@@ -9,14 +9,58 @@ diff -ru a/tests/gen_top_cases.py b/tests/gen_top_cases.py
 +    return address & 0xFFFC in top.MASK_HALVES
 +
 +
++def exact_run(command):
++    """A run write that lands exactly in the cycle that ends with its handshake's AXI edge."""
++    return (command.address & 0xFFFC == top.CONTROL and command.handshake[0] == command.handshake[1]
++            and not command.core_touched and not command.axi_abandoned)
++
++
  def write_windows(launch, count):
      """Landing windows of back-to-back mapped writes launched from this cycle."""
      step = ACCEPT + RESPONSE[True]
-@@ -343,16 +347,24 @@
+     return [(launch + step * index + ACCEPT - 1, launch + step * (index + 1) + 1) for index in range(count)]
+ 
+ 
+-def run_outcome(start, decision, transitions):
++def run_outcome(start, decision, transitions, needed=None):
+     """Whether run certainly holds (True) or certainly drops (False) over a crossing's flight; None when open.
+ 
+-    transitions are (first, last, level) windows in which run takes its new level at an unknown cycle. The
+-    core samples run at cycles of its own near the ports' cycles, so the flight is taken wide for a pass and
+-    narrow for a drop.
++    transitions are (first, last, level) windows in which run takes its new level at an unknown cycle, and an
++    exact landing has the empty window (cycle, cycle - 1). Without needed, the flight is taken wide for a pass
++    and narrow for a drop. With needed, the cycles in which the crossing needs run are exactly these.
+     """
+     outer = (start - START_ZONE[0], decision + DECISION_ZONE[1])
+     inner = (start + START_ZONE[1], decision - DECISION_ZONE[0])
++    if needed is not None:
++        outer = inner = needed
+     segments, level, cursor = [], 0, -10**9
+     for first, last, new in sorted(transitions):
+         segments.append((cursor, first - 1, level))
+@@ -295,6 +307,14 @@
+                 return launch
+             launch += 2
+ 
++    def run_outcome(self, start, transitions):
++        """The outcome of the crossing at start: by the wide flight, or else by its exact run cycles."""
++        outcome = run_outcome(start, start + self.latency, transitions)
++        if outcome is None:
++            needed = (start + top.RUN_FIRST, start + top.prescale_delay(self.slots))
++            outcome = run_outcome(start, start + self.latency, transitions, needed)
++        return outcome
++
+     def place_run(self, values, earliest=None, one_flight=False):
+         """Earliest even launch cycle for back-to-back run writes that leave no crossing's outcome open.
+ 
+@@ -343,16 +363,26 @@
  
          landings, snapshots = {}, {}
          for command in self.commands:
 +            landing = command.landing
++            if command.write and exact_run(command):
++                landing = command.handshake[0]
 +            if command.write and is_mask(command.address):
 +                # A mask write decides the crossing around it, so its landing must be exact. It lands in the
 +                # cycle that ends with the handshake's AXI edge, and the model takes it before that edge's step.
@@ -38,7 +82,17 @@ diff -ru a/tests/gen_top_cases.py b/tests/gen_top_cases.py
          for assert_at, release in self.core_windows:
              assert release - assert_at > CUT_GRACE + 1
              in_reset.update(range(assert_at, release))
-@@ -494,6 +506,8 @@
+@@ -417,7 +447,8 @@
+                     old = model.run
+                     model.access(True, address, command.data, command.strobe)
+                     if model.run != old:
+-                        transitions.append((*command.window, model.run))
++                        window = (cycle, cycle - 1) if exact_run(command) else command.window
++                        transitions.append((*window, model.run))
+                         if model.run:
+                             check_configured(cycle)
+                     return
+@@ -494,6 +525,8 @@
                  for name in clears:
                      clears[name].append(reset_due[cycle])
  
@@ -47,7 +101,16 @@ diff -ru a/tests/gen_top_cases.py b/tests/gen_top_cases.py
              for command in sorted(landings.get(cycle, []), key=lambda command: command.number):
                  land(command, cycle)
              for command, side in snapshots.get(cycle, []):
-@@ -1259,7 +1273,7 @@
+@@ -529,7 +562,7 @@
+         for decision, maybe in decisions:
+             if maybe or not decision.complete:
+                 continue
+-            outcome = run_outcome(decision.start, decision.cycle, transitions)
++            outcome = self.run_outcome(decision.start, transitions)
+             if outcome is None:
+                 raise ValueError(f"{self.name}: the crossing started in cycle {decision.start} meets a run change")
+             if outcome != decision.passed:
+@@ -1259,7 +1292,7 @@
          elif choice < 0.8:
              case.read(rng.choice([top.INFO, top.CONTROL, top.prescale_address(rng.randrange(64)), 0x4000]))
          else:
@@ -56,7 +119,7 @@ diff -ru a/tests/gen_top_cases.py b/tests/gen_top_cases.py
  
  
  def reset_traffic(slots, seed):
-@@ -1518,11 +1532,249 @@
+@@ -1518,11 +1551,297 @@
      return case
  
  
@@ -272,6 +335,53 @@ diff -ru a/tests/gen_top_cases.py b/tests/gen_top_cases.py
 +    case.notes.append(f"run cleared with veto {veto} of trigger {trigger} in flight")
 +
 +
++def exact_run_write(case, value, start, cycle):
++    """A run write that lands exactly in the given cycle of the crossing at start."""
++    launch = start + cycle + 1 - ACCEPT
++    command = case.write(top.CONTROL, value, at=launch)
++    if command.launch != launch or not exact_run(command) or command.handshake[0] - 1 != start + cycle:
++        raise ValueError(f"{case.name}: run write planned to land in cycle {cycle} of the crossing at {start}")
++    case.run_plan.append((command.handshake[0], command.handshake[0] - 1, value))
++    case.run_level = value
++    return command
++
++
++def run_landings(case):
++    """Run cleared around the prescale cycle and set around cycle 1, each write landing in an exact cycle.
++
++    The crossing fires one algorithm at factor 1, whose bit shows the outcome, and one at factor 2, whose
++    count shows in the next crossing. A landing cycle is odd, so the two sides of each edge fall on starts
++    of both clk phases.
++    """
++    rng = case.rng
++    shown, counted = rng.sample(range(top.ALGORITHMS), 2)
++    delay = top.prescale_delay(case.slots)
++    case.run_writes([0])
++    set_masks(case, top.ALL_ALGORITHMS, 0)
++    case.write(top.prescale_address(shown), 1)
++    plans = [(0, delay + offset) for offset in (-2, -1, 0, 1)] + [(1, cycle) for cycle in (0, 1, 2, 3)]
++    for value, cycle in plans:
++        if case.run_level == value:
++            case.run_writes([1 - value])
++        case.write(top.prescale_address(counted), 2, at=case.place(1))
++
++        # crossing with the run write landing in its cycle
++        start = max(case.master_free + ACCEPT, max(case.starts) + case.latency + 8)
++        start += (start + cycle + 1 - ACCEPT) % 2
++        case.crossing(start, firing_objects(rng, [shown, counted]))
++        exact_run_write(case, value, start, cycle)
++
++        # run at 1 for the next crossing, which fires the factor 2 algorithm alone
++        case.cursor = case.master_free
++        if not value:
++            case.set_run(1)
++        probe = max(case.master_free + 6, start + SPACING)
++        case.crossing(probe, firing_objects(rng, [counted]))
++        case.cursor = probe + case.latency + 4
++    case.notes.append(f"run landings: algorithm {shown} at factor 1 and {counted} at factor 2, "
++                      f"cleared in cycles {[c for v, c in plans if not v]} and set in cycles {[c for v, c in plans if v]}")
++
++
 +def masks(case):
 +    """Both resets after the case so far, then the masks: registers, each bit, prescale, landings, run, resets."""
 +    rng = case.rng
@@ -289,6 +399,7 @@ diff -ru a/tests/gen_top_cases.py b/tests/gen_top_cases.py
 +    mask_landings(case)
 +    mask_run_clear(case)
 +    mask_resets(case)
++    run_landings(case)
 +    read_masks(case)
 +
 +
