@@ -1,5 +1,6 @@
 set stage_corners {SS FF}
 source flow/top/setup.tcl
+source tools/eco_hooks.tcl
 source flow/scan.tcl
 lappend auto_path $::env(TCLLIB)
 package require json
@@ -23,9 +24,11 @@ foreach kind {changed_outputs changed_enables} {
 # SETTINGS
 set pull_limit 12
 set tap_buffer BUFx2_ASAP7_75t_R
-set clock_leaf_buffer BUFx12f_ASAP7_75t_L
+set tap_fanout 8
+set tap_uses 4
+set clock_leaf_buffer BUFx6f_ASAP7_75t_L
 set strong_clock_buffers {^BUFx(12f|16f|24)_}
-set clock_leaf_limit 32
+set clock_leaf_limit 16
 set eco_bin 5.0                     ;# um, square
 set eco_bin_share 0.3               ;# of a bin's free area, for new cells
 
@@ -106,8 +109,23 @@ proc tie_net {value} {
 
 # A start net that the new logic reads feeds it through a buffer of its own
 # beside the net's driver, so that the start net gains one small load and its
-# own paths keep their timing.
+# own paths keep their timing. Every net inside an old cone is tapped, and a
+# register's output only where it reaches a tile or many loads, or the new
+# logic reads it more than a few times; elsewhere it feeds the new logic
+# directly.
 set tap_count 0
+proc broadcast {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                return 1
+            }
+        }
+    }
+    expr {$loads > $::tap_fanout}
+}
 proc tap {net} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -129,6 +147,16 @@ proc tap {net} {
     }
     set ::isolation_tap($inst) 1
     return $output
+}
+
+set leaf_uses [dict create]
+foreach cell [dict get $edits cells] {
+    dict for {pin name} [dict get $cell inputs] {
+        dict incr leaf_uses $name
+    }
+}
+foreach register [dict get $edits new_registers] {
+    dict incr leaf_uses [dict get $register d]
 }
 
 set net_count 0
@@ -158,18 +186,26 @@ proc eco_net {name} {
         } else {
             error "eco: leaf $name has no known kind: $leaf"
         }
-        if {[dict exists $leaf register] && ![info exists ::start_cell([dict get $leaf register])]} {
+        if {[dict exists $leaf register] && ![info exists ::start_cell([layout_name [dict get $leaf register]])]} {
             set net_map($name) $net
             return $net
         }
         lappend ::touched_nets $net
-        set net [tap $net]
+        if {![dict exists $leaf register] || [broadcast $net] || [dict get $::leaf_uses $name] > $::tap_uses} {
+            set net [tap $net]
+        }
     } else {
         set net [odb::dbNet_create $::block eco_net_$::net_count]
         incr ::net_count
     }
     set net_map($name) $net
     return $net
+}
+
+# The layout keeps the brackets of a flattened register name escaped, as
+# read from the netlist.
+proc layout_name {name} {
+    string map {[ \\[ ] \\]} $name
 }
 
 # NEW REGISTERS
@@ -181,7 +217,7 @@ foreach register [dict get $edits new_registers] {
     if {![regexp "^${plain_flop}_(.*)\$" $cell -> threshold]} {
         error "eco: new register [dict get $register name] is a $cell"
     }
-    set inst [odb::dbInst_create $block [$db findMaster ${scan_flop}_$threshold] [dict get $register name]]
+    set inst [odb::dbInst_create $block [$db findMaster ${scan_flop}_$threshold] [layout_name [dict get $register name]]]
     lappend new_flops $inst
 }
 
@@ -239,7 +275,7 @@ proc sweep {net} {
 }
 set removed_cells {}
 foreach register [dict get $edits changed_registers] {
-    set inst [$block findInst [dict get $register name]]
+    set inst [$block findInst [layout_name [dict get $register name]]]
     if {$inst eq "NULL"} {
         error "eco: changed register [dict get $register name] is not in the start layout"
     }
@@ -464,18 +500,22 @@ foreach inst [$block getInsts] {
         lappend leaf_flops $inst
     }
 }
-# A leaf buffer of its own hangs on a tree net with a strong driver, so that
-# its input load does not slow the start flops below a weak one.
+# A leaf buffer of its own hangs on a tree net that drives buffers alone,
+# with a strong driver, so that its input load moves whole subtrees a little
+# and no start flop's arrival apart from its neighbours'.
 proc strong_parent {net} {
     while {1} {
         set driver ""
+        set sinks 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
+            } elseif {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                incr sinks
             }
         }
-        if {$driver eq "" || [regexp $::strong_clock_buffers [[$driver getMaster] getName]]
-                || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]
+                || (!$sinks && [regexp $::strong_clock_buffers [[$driver getMaster] getName]])} {
             return $net
         }
         set net [[$driver findITerm A] getNet]
@@ -705,6 +745,7 @@ estimate_parasitics -global_routing
 read_built_sdc $flow_sdc $build_dir/logs/eco_edit.sdc.log
 global_route -start_incremental
 repair_timing -setup
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 estimate_parasitics -global_routing

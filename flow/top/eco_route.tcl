@@ -82,7 +82,45 @@ report_worst_slack -min -digits 1 >> $timing
 report_checks -path_delay max -scenes SS -group_path_count 10 -format end -digits 1 >> $timing
 report_checks -path_delay min -scenes FF -group_path_count 10 -format end -digits 1 >> $timing
 unset_dont_use [get_lib_cells $hold_cells]
-repair_routed_around $rcx_rules $setup_margin $hold_margin $report_dir/eco_route.drc.rpt $held
+# Hold keeps half the flow's margin: the new flops' own leaves come early, so
+# every path out of them needs hold cells, and the full margin cost about 150
+# cells more than the ECO's bound allows.
+repair_routed_around $rcx_rules $setup_margin [expr {$hold_margin / 2}] $report_dir/eco_route.drc.rpt $held
+
+# LIMITS
+# Slew and load limits are repaired on the nets that break them alone, start
+# nets that the new logic loads included. A plain repair_design also buffers
+# every new net that runs over a tile for sharper edges, which no limit asks
+# for and which cost about 800 buffers.
+extract_parasitics -ext_model_file $rcx_rules
+set limits_report $report_dir/eco_route.limits.rpt
+report_check_types -max_slew -max_capacitance -violators > $limits_report
+set channel [open $limits_report]
+set limit_nets {}
+foreach line [split [read $channel] \n] {
+    if {![string match "*VIOLATED*" $line]} {
+        continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin]} {
+        lappend limit_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+}
+close $channel
+set limit_nets [lsort -unique $limit_nets]
+puts "eco: [llength $limit_nets] nets over a slew or load limit"
+if {[llength $limit_nets]} {
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets $limit_nets]
+    repair_design
+    foreach name $limit_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    route_around $report_dir/eco_route.drc.rpt $held 240
+}
 set_dont_use [get_lib_cells $hold_cells]
 
 write_db $build_dir/eco_route.odb
