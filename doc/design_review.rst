@@ -6,8 +6,10 @@ operation, at limits, at errors and mode changes, and against its budgets.
 Each row gives the failing case that was shown, its severity, the fix now in
 the plan or the interface note, and the test or run that covers it. Bench runs
 are named as ``BENCH:RUN``, where ``tile`` is the tile testbench and ``top`` the
-top testbench. Rows DR-23 to DR-26 come from a second review of the plan, and
-rows DR-27 to DR-30 from a reading of the signed-off design before hand-off.
+top testbench, and ``top11`` the top testbench of release 1.1. Rows DR-23 to
+DR-26 come from a second review of the plan, rows DR-27 to DR-30 from a
+reading of the signed-off design before hand-off, and rows DR-31 to DR-45 from
+a review of the release 1.1 interface text and ECO plan, before the patch.
 
 .. list-table::
    :header-rows: 1
@@ -168,4 +170,78 @@ rows DR-27 to DR-30 from a reading of the signed-off design before hand-off.
      - minor
      - The interface states that with ``test_mode`` at 1 both resets act at once on assertion and release. A run releases each reset in test mode and checks READY and the first ``dec_valid`` on the stated cycles.
      - ``top:test_mode_reset`` (a bypass held closed makes READY and ``dec_valid`` two cycles late).
-
+   * - DR-31
+     - "Lands in" a cycle was never defined, so a mask write in the AXI cycle that holds a crossing's prescale cycle could be read as applying or not. Top register writes land only at every second ``clk`` edge, so one crossing phase reaches only even offsets from the prescale cycle.
+     - major
+     - A write lands in cycle ``n`` when it is written at the edge that ends ``n``, and a top register write lands in the second ``clk`` cycle of its AXI cycle. The mask rule counts from the prescale cycle.
+     - ``top11:prescale`` (mask writes landing at each offset from -2 to +2 of a prescale cycle, on crossings started in both ``clk`` phases) and the model's unit tests.
+   * - DR-32
+     - The plan said the prescaled bits are registered in cycle ``10 + SLOTS``, mixing held and captured cycles, and left access stage 0 undefined.
+     - minor
+     - The plan states capture at the end of the prescale cycle, the AND-OR in the next cycle and the decision register at its end, and that every strobed byte lands at one edge.
+     - Plan text, and the landing cases of ``top11:prescale``.
+   * - DR-33
+     - The run rule ("1 in every cycle from its start to its decision") contradicted the counters, which a crossing advances in its prescale cycle, so a ``run`` clear landing in that cycle had no defined outcome.
+     - major
+     - ``run`` is sampled in cycles 2 to ``9 + SLOTS`` of a crossing, and the interface gives the landing cycles of a clear and a set that cancel a crossing.
+     - ``top11:prescale`` (``run`` cleared with vetoed crossings in flight) and the model's unit tests.
+   * - DR-34
+     - "Between crossings" was undefined, and moving an algorithm from the final-OR mask to the veto mask takes two writes that a crossing can fall between.
+     - moderate
+     - Every mask word applies alone, in landing order, and a change that must act together is made with ``run`` at 0.
+     - ``top11:prescale`` (a veto change made with ``run`` at 0).
+   * - DR-35
+     - A mask write in flight across ``rst_n`` may land after the reset, against a test that expects the reset values.
+     - minor
+     - The interface says so, as it does for every register.
+     - ``top11:prescale`` (``rst_n`` in traffic restores both masks; ``s_axi_aresetn`` leaves them).
+   * - DR-36
+     - Copying whole cones from the new netlist copies the top read mux of every register and adds a load to every leaf, over the ECO's bounds.
+     - major
+     - Cones are cut where the routed top has a net of the same function and support (613 to 506 copied cells), and start nets feed the new logic through buffers of their own.
+     - Runs r11 (cells and nets per attempt) and r12 (``frozen`` figures).
+   * - DR-37
+     - Random simulation can miss a register whose function changes only for a few addresses, such as the AXI decode (3 of 65,536 uniform vectors).
+     - moderate
+     - Weighted and bus-shaped vectors as well (the decode then differs on 80), a ``--check`` that rebuilds every copied cone, and sign-off's ``equiv`` against the new netlist.
+     - ``flow/top/eco_cones.py --check``, shown to fail on a swapped gate; sign-off ``equiv`` in run r12.
+   * - DR-38
+     - The nearest leaf could be a gated one, which would lose mask writes and resets, and added sinks slow the flops of release 1.0 on the same leaf.
+     - major
+     - Only leaves that the core clock reaches through buffers alone, and each group of new flops on a leaf buffer of its own under a strong tree net.
+     - The ECO's clock reports at SS, TT and FF and sign-off ``clocks`` (run r12).
+   * - DR-39
+     - The shortest chain holds the AXI-domain flops, so it mixes domains, and a divider left running in shift would corrupt it.
+     - moderate
+     - The shift constraints and the integration notes state that both clock ports carry the test clock in shift. The new flops go in ahead of the chain's last flop, which keeps driving ``scan_out[35]``.
+     - ``make scan-shift`` on the ECO top (223 flops on ``scan_in[35]``) and sign-off in ``shift`` (run r12).
+   * - DR-40
+     - The ``[frozen]`` table needs an ``except`` entry with a reason for every cell that the ECO removes.
+     - minor
+     - The removed cells of the old cones are listed with their reason in ``signoff/gtl_top_eco.toml``.
+     - Sign-off ``frozen`` (run r12).
+   * - DR-41
+     - The ECO starts from a rebuilt top of release 1.0, which could differ from the signed-off one.
+     - moderate
+     - ``make eco-start`` compares the rebuilt DEF's digest with run r10's before the ECO.
+     - ``make signoff`` step ``eco-start``.
+   * - DR-42
+     - The plan left out CI, the order of ``make signoff``, the release 1.0 target and the record name.
+     - minor
+     - A paragraph of the plan gives them.
+     - ``.ci/run`` and ``make signoff`` (run r13).
+   * - DR-43
+     - LEF equality was asserted, not argued: an abstract that follows routed shapes would change with the ECO's wires.
+     - minor
+     - The abstract covers whole layers over the core, and ``make views`` compares the two LEFs.
+     - ``make views`` (``views-lef gtl_top_eco``).
+   * - DR-44
+     - The plan counted 64 AND gates where ``accept`` and ``veto`` need 128.
+     - minor
+     - Plan text.
+     - None needed.
+   * - DR-45
+     - The plan gave no place for the AND-OR trees, the decode or the read mux.
+     - minor
+     - The plan gives the places of the cells that they connect to and the placement rule.
+     - The ECO layout picture of run r12.

@@ -565,3 +565,33 @@ DEF, and with the tile's LEF and Liberty from ``build/gtl_tile/views/``. Those
 Liberty files are the same as the ones under ``build/views/gtl_tile/``, and
 the hand-off LEF differs only in marking ``clk`` as a clock pin and leaving
 out the threshold implant layers.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the final-OR mask and the veto mask (``FINOR_MASK`` at
+0x0020 and 0x0024, ``VETO_MASK`` at 0x0028 and 0x002C, in the interface note)
+by an ECO on the routed top of release 1.0. The tiles are those of release
+1.0, and their views do not change.
+
+What changes for chip integration:
+
+* Four words of the address map, which release 1.0 answered with SLVERR, are
+  now mapped. Both masks are reset by ``rst_n``. With both at their reset
+  values every decision equals release 1.0's.
+* 128 scan flops join the chain on ``scan_in[35]``/``scan_out[35]``, which
+  grows from 95 to 223 flops, ahead of its last flop. The chain holds
+  AXI-domain and core flops, so in shift mode both clock ports must carry the
+  same test clock, as the shift constraints already assume. The other 35
+  chains keep their lengths.
+* The top's timing models (SS, TT, FF), its netlists with and without
+  supplies, its SPEF and its GDS are rebuilt from the ECO's layout and go to
+  ``build/views/gtl_top_eco``, under the design's own names (``gtl_top``).
+* The stand-alone SDC files are written again from the new layout, and keep
+  the same constraints.
+
+What does not change: the pins and their shapes, the outline, the LEF (``make
+views`` compares it with release 1.0's byte for byte), the power grid, the
+bumps and their source points, the tiles, and the clock ports' budgets. The
+new cells lie in free sites of the north strip, and no cell of release 1.0
+moved.

@@ -292,38 +292,57 @@ The RTL of release 1.0 stays in ``rtl/``, and the release 1.1 change, with the
 model, the vector generator and the top bench that test it, is kept as patches
 in ``eco/``. ``make eco`` applies them to a copy under the build folder,
 synthesizes the patched RTL with the script of release 1.0 and brings the
-change into the routed database of release 1.0 (``flow/top/eco.tcl``):
+change into the routed database of release 1.0 in three stages
+(``flow/top/eco_edit.tcl``, ``eco_route.tcl`` and ``eco_finish.tcl``):
 
 * Every register whose next-state function differs between the two
   synthesized netlists, and every new register, is found by simulating both
-  netlists' cones on the same random leaf values (``flow/top/eco_cones.py``).
-  Their cones are copied from the new netlist, with the register names kept
-  and the gates under new names. The old cones lose their loads and are swept
+  netlists' cones on the same leaf values, uniform, weighted and shaped as
+  small numbers on each bus (``flow/top/eco_cones.py``). Their cones are
+  copied from the new netlist, with the register names kept and the gates
+  under new names, and cut wherever the routed top already has a net of the
+  same function and support. The old cones lose their loads and are swept
   with the repair buffers on them. The equivalence check of sign-off then
   proves the result against the new netlist.
-* Each new cell starts at the mean place of the cells that it connects to,
-  and is legalized into the nearest free sites with every cell of release 1.0
-  locked. In release 1.0 the prescaled flops lie at x 69 to 364 um and y 178
-  to 193 um, the top read register at x 265 to 282 um and y 164 to 182 um,
-  the AXI slave at x 322 to 397 um and y 171 to 195 um, and
-  ``dec_final_or`` at x 115 um on the north edge, so the mask flops and the
-  AND-OR trees fall among the prescaled flops, the read mux beside the top
-  read register and the decode beside the AXI slave. Fillers are taken out
-  for the ECO and put back under their own names wherever no new cell stands.
-* The 128 new flops hang on the leaf nets of the nearest release 1.0 flops
-  that the core clock reaches through buffers alone, never behind a clock
-  gate, at most four new flops to a leaf, so the tree gains sinks and no
-  buffer. Their scan enable comes from the same flops' scan enable nets.
-* They are scan flops and extend the top's shortest chain, the AXI-domain
-  chain on ``scan_in[35]`` (95 flops in release 1.0, 223 after), after its
-  last flop. In shift mode the clock controller puts the test clock on both
-  clock ports, so the chain stays on one clock and needs no lockup latch. The
-  flow's constraints time the hop from the last AXI flop to the first new
-  flop in functional mode, where the two clocks are timed together, and
-  routed repair gives it hold margin as it does every scan hop.
-* Repair is limited to the new cells and new buffers: every cell of release
-  1.0 is marked dont_touch for it. Then the changed nets are rerouted by
-  incremental global and detailed routing, the fill is mended and the GDS is
+* A start net that the new logic reads feeds it through a buffer of its own
+  beside the net's driver, so that the start net gains one small load and
+  the timing of release 1.0 is kept. That is done for every net inside an
+  old cone, and for a register's output where it reaches a tile or more than
+  eight loads, or the new logic reads it more than four times (the core
+  reset register feeds all 128 mask flops).
+* Each new cell starts at the mean place of what it connects to, nets of
+  many pins aside, then takes the nearest 5 um bin of the core that still
+  has room (30% of its free area), and is legalized with every cell of
+  release 1.0 locked. In release 1.0 the prescaled flops lie at x 69 to 364
+  um and y 178 to 193 um, the top read register at x 265 to 282 um and y 164
+  to 182 um, the AXI slave at x 322 to 397 um and y 171 to 195 um, and
+  ``dec_final_or`` at x 115 um on the north edge, so the new cells fall in the
+  north strip between them. Fillers are taken out for the ECO and put back
+  under their own names wherever no new cell stands.
+* The 128 new flops are grouped by the nearest release 1.0 flop that the core
+  clock reaches through buffers alone, never behind a clock gate. Each group
+  gets a leaf buffer of its own (BUFx6f, at most 16 flops) on the first net
+  above that flop's leaf that drives buffers alone from a BUFx12f or
+  stronger, so that the leaves of release 1.0 keep their loads and slews and
+  whole subtrees move together. Their scan enable comes
+  from the same flops' scan enable nets.
+* They are scan flops and join the top's shortest chain, the AXI-domain chain
+  on ``scan_in[35]`` (95 flops in release 1.0, 223 after), just ahead of its
+  last flop, which stays the register that drives ``scan_out[35]``. In shift
+  mode the clock controller puts the test clock on both clock ports, so the
+  chain stays on one clock and needs no lockup latch. The flow's constraints
+  time the hops into and out of the new flops in functional mode, where the
+  two clocks are timed together, and repair gives them hold margin as it
+  does every scan hop.
+* Repair is limited to the new cells and new buffers: every cell and net of
+  release 1.0 is dont_touch for it, except the net that now also feeds the
+  first new scan flop. Setup is repaired on the global routes before any new
+  wire is laid, then the nets without wires are routed with every wire of
+  release 1.0 routed first and giving way last, and repaired again on
+  extracted wires in the same way, with half the flow's hold margin (5 ps).
+  Slew and load limits are then repaired on the nets that break them alone,
+  start nets included, since a plain repair also buffers every new net that
+  runs over a tile for sharper edges. The fill is mended and the GDS is
   written.
 
 The sign-off configuration of release 1.1 (``signoff/gtl_top_eco.toml``)
