@@ -10,7 +10,7 @@ ECO_TOP = build/gtl_top_eco
 ECO_CLOCKS = $(foreach corner,SS TT FF,$(ECO_TOP)/reports/final.clocks.$(corner).rpt)
 
 .PHONY: eco eco-src eco-cases eco-synth eco-test
-eco: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/final.png $(ECO_CLOCKS) signoff/gtl_top_eco.removed.toml
+eco: $(ECO_TOP)/final.gds $(ECO_TOP)/reports/final.png $(ECO_CLOCKS) signoff/gtl_top_eco.removed.toml $(ECO)/cases/generated
 eco-src: $(ECO_SRC)/applied
 eco-cases: $(ECO)/cases/generated
 eco-synth: $(ECO)/synth/gtl_top.v
@@ -166,3 +166,22 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view_corner,$(corner))))
 .SECONDARY: $(ECO_VIEW_WORK)/gtl_top.pins.txt $(foreach mode,$(VIEW_MODES),$(ECO_VIEW_WORK)/gtl_top.$(mode).source.txt) \
     $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_WORK)/gtl_top.model.$(corner).plain.sdc) \
     $(foreach corner,$(VIEW_CHECK_CORNERS),$(ECO_VIEW_WORK)/gtl_top.probe.$(corner).txt $(ECO_VIEW_WORK)/gtl_top.probe.$(corner).sdc)
+
+# PICTURES
+# The middle of the north strip with the ECO's cells marked, and the routed
+# ECO top, for the run records.
+.PHONY: eco-pictures
+eco-pictures: runs/img/gtl_top_eco_north.png runs/img/gtl_top_eco_final.png
+
+$(ECO_TOP)/reports/north_strip.png: $(ECO_TOP)/final.odb flow/top/eco_picture.tcl
+	BLOCK_LEFS=$(TILE)/views/gtl_tile.lef DEF=$(ECO_TOP)/final.def IMAGE=$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init -no_splash flow/top/eco_picture.tcl \
+	    2>&1 | tee $(ECO_TOP)/logs/north_strip.log
+
+runs/img/gtl_top_eco_north.png: $(ECO_TOP)/reports/north_strip.png
+	mkdir -p runs/img
+	magick $< -colors 48 PNG8:$@
+
+runs/img/gtl_top_eco_final.png: $(ECO_TOP)/reports/final.png
+	mkdir -p runs/img
+	magick $< -colors 48 PNG8:$@
