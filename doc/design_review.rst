@@ -214,7 +214,7 @@ a review of the release 1.1 interface text and ECO plan, before the patch.
      - The shortest chain holds the AXI-domain flops, so it mixes domains, and a divider left running in shift would corrupt it.
      - moderate
      - The shift constraints and the integration notes state that both clock ports carry the test clock in shift. The new flops go in ahead of the chain's last flop, which keeps driving ``scan_out[35]``.
-     - ``make scan-shift`` on the ECO top (223 flops on ``scan_in[35]``) and sign-off in ``shift`` (run r12).
+     - ``make scan-shift`` on the ECO top (run r12, 223 flops on ``scan_in[35]``). Sign-off in ``shift`` misses hold on scan hops, and the worst paths that it reports are hops of release 1.0 into the object broadcast registers, listed as open in the README.
    * - DR-40
      - The ``[frozen]`` table needs an ``except`` entry with a reason for every cell that the ECO removes.
      - minor
@@ -234,7 +234,7 @@ a review of the release 1.1 interface text and ECO plan, before the patch.
      - LEF equality was asserted, not argued: an abstract that follows routed shapes would change with the ECO's wires.
      - minor
      - The abstract covers whole layers over the core, and ``make views`` compares the two LEFs.
-     - ``make views`` (``views-lef gtl_top_eco``).
+     - ``make views`` (``views-lef gtl_top_eco``) on a session build of the ECO; not rerun on run r12's layout.
    * - DR-44
      - The plan counted 64 AND gates where ``accept`` and ``veto`` need 128.
      - minor

@@ -21,6 +21,8 @@ r07      top sign-off, PASS      438f14a  +34.7     0         +5.5       0      
 r08      clean, top FAIL         4558075  +23.1     0         +4.0       0         0    5,513
 r09      top, partial sign-off   0a39da6  +29.9     0         +5.4       0         n/a  n/a
 r10      clean release, PASS     0a39da6  +29.9     0         +5.4       0         0    5,418
+r11      ECO trials, 1.1         abb5868  -11.1     -19.1     -19.2      n/a       0    n/a
+r12      clean 1.1, top FAIL     e138cff  +8.3      0         -18.3      0         0    5,592
 =======  ======================  =======  ========  ========  =========  ========  ===  ==========
 
 Runs r01 to r03 B used flow scripts that were committed later, in 6c8167e, and
@@ -31,3 +33,10 @@ r08 and r10 are ``make signoff`` on a fresh clone of the commit named, both
 levels and the own checks. Their rows give the top, since the tile's layout
 is that of r04 in both. Run r09 ran part of the top's sign-off on the
 layout that r10 then rebuilt exactly.
+
+Run r11 gives the flow's own figures of its last trial (E, the layout that
+r12 rebuilt at eight threads), and its record tables all six trials. Run r12
+is ``make signoff`` on a fresh clone for release 1.1: the tile and the ECO
+top. Its row gives the ECO top, whose hold misses on scan hops of release
+1.0, and whose function checks found no vectors in that run
+(``r12_release_1_1.rst``).
