@@ -40,6 +40,23 @@ netlist and RTL, ``structure``, ``crossings``, ``placement``, ``grid``,
 ``routing``, ``drc``, ``lvs``, ``electrical``, ``parasitics``, ``clocks``,
 ``sdc``, ``constrained``, ``exceptions``, ``corners`` and ``levels``.
 
+After ``make eco-cases`` in the same build folder, the seven checks that had
+no vectors were run again on the same layout (``signoff run
+signoff/gtl_top_eco.toml --only design,bench,gatesim,coverage,mutants,power,ir``,
+23 minutes), and all passed::
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   figures: bench_crossing_cycles=30 power_mw=72.583, ir_drop_pct=1.883
+
+This partial run is no sign-off of the release: the release run must pass
+whole, from one clean build.
+
 Release 1.0 against the ECO
 ---------------------------
 
@@ -52,6 +69,8 @@ cell area of the top            5,417.7 um2             5,592.4 um2
 top cells without taps, fill    41,342                  42,745
 SLVT share of the top           21.4%                   21.6%
 scan chain on ``scan_in[35]``   95 flops                223 flops (the other 35 unchanged)
+power at the stress workload    72.23 mW                72.58 mW (masks at reset values)
+IR drop, top share              1.88% of 2.0%           1.88% of 2.0%
 cells added, moved, removed     n/a                     1,531, 0, 128
 nets rerouted                   n/a                     3,704 of 43,996
 wire length                     n/a                     605,080 um
