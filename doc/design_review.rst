@@ -234,7 +234,7 @@ a review of the release 1.1 interface text and ECO plan, before the patch.
      - LEF equality was asserted, not argued: an abstract that follows routed shapes would change with the ECO's wires.
      - minor
      - The abstract covers whole layers over the core, and ``make views`` compares the two LEFs.
-     - ``make views`` (``views-lef gtl_top_eco``) on a session build of the ECO; not rerun on run r12's layout.
+     - ``make views`` (``views-lef gtl_top_eco``) on run r12's layout.
    * - DR-44
      - The plan counted 64 AND gates where ``accept`` and ``veto`` need 128.
      - minor

@@ -82,6 +82,19 @@ run from ``cfg_addr[5]`` into the top read register (+0.8 ps in the flow's
 reading), and the worst hold paths through it from the veto mask flops into
 the read register and ``dec_final_or`` (+37.7 ps).
 
+Views
+-----
+
+``make views-eco`` on the same build folder wrote the ECO top's views and
+checked them against its layout::
+
+   views-lef gtl_top_eco: PASS, equal to release 1.0's
+   views-liberty gtl_top SS: PASS 2550 arcs, largest difference -0.91 ps (late s_axi_awready), tolerance 2.0 ps
+   views-liberty gtl_top TT: PASS 2550 arcs, largest difference -0.96 ps (late scan_out[23]), tolerance 2.0 ps
+   views-liberty gtl_top FF: PASS 2550 arcs, largest difference -0.58 ps (late s_axi_wready), tolerance 2.0 ps
+   views-sdc gtl_top func: PASS 4 groups, 15911 endpoints, 2548 port slacks, slack within 0.1 ps
+   views-sdc gtl_top shift: PASS 3 groups, 15911 endpoints, 2548 port slacks, slack within 0.1 ps
+
 Own checks
 ----------
 
