@@ -10,22 +10,65 @@ which gives the figures in bold; in D it passed ``cells_added`` and
 ``cells_moved``. New nets are those the start layout lacks,
 changed nets those of the start layout whose wiring differs.
 
-=====  ==================================================  ===========  ===========  ===========  ==============  ==============
-trial  what changed                                        cells added  changed      new nets     setup (flow)    hold (flow)
-                                                                        start nets
-=====  ==================================================  ===========  ===========  ===========  ==============  ==============
-A      whole new cones, plain incremental route, repair    **1,706**    3,345        1,706        +11.4 ps        +10.0 ps
-       free to change start cells                                       (**5,187** rerouted in all)
-B      start cells and nets dont_touch for repair          1,136        3,229        1,136        -47.1 ps        -97.6 ps
-C      new cells spread over 5 um bins at 30% of their     953          3,795        953          -288.2 ps       +2.2 ps
-       free area
-D      cones cut at nets the layout has (613 to 506        1,313        1,697        1,313        -11.6 ps        0.0 ps
-       cells), taps, held route, own clock leaves                       (**3,136** rerouted in all)
-E      taps also on register outputs read many times,      1,530        2,049        1,530        -11.1 ps        -19.2 ps
-       repair of the nets over a slew limit alone
-F      taps only where a net reaches a tile or is read     1,303        1,756        1,303        -41.0 ps        -19.8 ps
-       often
-=====  ==================================================  ===========  ===========  ===========  ==============  ==============
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what changed
+     - cells added
+     - changed start nets
+     - new nets
+     - rerouted (sign-off)
+     - setup (flow)
+     - hold (flow)
+   * - A
+     - whole new cones, plain incremental route, repair free to change start cells
+     - **1,706**
+     - 3,345
+     - 1,706
+     - **5,187**
+     - +11.4 ps
+     - +10.0 ps
+   * - B
+     - start cells and nets dont_touch for repair
+     - 1,136
+     - 3,229
+     - 1,136
+     - n/a
+     - -47.1 ps
+     - -97.6 ps
+   * - C
+     - new cells spread over 5 um bins at 30% of their free area
+     - 953
+     - 3,795
+     - 953
+     - n/a
+     - -288.2 ps
+     - +2.2 ps
+   * - D
+     - cones cut at nets the layout has (613 to 506 cells), taps, held route, own clock leaves
+     - 1,313
+     - 1,697
+     - 1,313
+     - **3,136**
+     - -11.6 ps
+     - 0.0 ps
+   * - E
+     - taps also on register outputs read many times, repair of the nets over a slew limit alone
+     - 1,530
+     - 2,049
+     - 1,530
+     - n/a
+     - -11.1 ps
+     - -19.2 ps
+   * - F
+     - taps only where a net reaches a tile or is read often
+     - 1,303
+     - 1,756
+     - 1,303
+     - n/a
+     - -41.0 ps
+     - -19.8 ps
 
 Trial A repaired freely and so changed paths of release 1.0; its edit stage
 first ran repair_design and repair_timing with nothing dont_touch, which
