@@ -211,7 +211,8 @@ OWN_CHECKS_1.1 = "scan-shift LEVEL=tile $(ECO_CHECKS)" \
 	"four-state LEVEL=tile $(ECO_CHECKS)" "four-state LEVEL=top FOUR_STATE_NETLIST=$(ECO)/synth/gtl_top.v $(ECO_CHECKS)" \
 	"flat-timing FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef FLAT_DIR=build/checks_eco/flat" \
 	"check-slvt LEVEL=top LEVEL_DIR=$(ECO_TOP) $(ECO_CHECKS)" "check-floorplan LEVEL=tile $(ECO_CHECKS)" \
-	"check-floorplan LEVEL=top LEVEL_DIR=$(ECO_TOP) FLOORPLAN_DB=$(ECO_TOP)/final.odb FLOORPLAN_ROUTED= FLOORPLAN_SYNTH=$(ECO)/synth/gtl_top.v $(ECO_CHECKS)" \
+	"check-floorplan LEVEL=top LEVEL_DIR=$(ECO_TOP) FLOORPLAN_DB=$(ECO_TOP)/final.odb FLOORPLAN_ROUTED= FLOORPLAN_SYNTH=$(ECO)/synth/gtl_top.v \
+	FLOORPLAN_RELEASE=1.1 $(ECO_CHECKS)" \
 	"ir-maps IR_TOP_DB=$(ECO_TOP)/final.odb IR_TOP_NETLIST=$(ECO_TOP)/final.v IR_TOP_SPEF=$(ECO_TOP)/final.spef IR_DIR=build/checks_eco/ir" \
 	"cell-classes CLASSES_TOP_DB=$(ECO_TOP)/final.odb CLASSES_TOP_SYNTH=$(ECO)/synth/gtl_top.v $(ECO_CHECKS)" \
 	"hold-paths HOLD_TOP_DB=$(ECO_TOP)/final.odb HOLD_TOP_SPEF=$(ECO_TOP)/final.spef $(ECO_CHECKS)"

@@ -23,19 +23,22 @@ check_level = $(if $(filter tile top,$(LEVEL)),,$(error LEVEL must be tile or to
 .PHONY: check-floorplan check-slvt scan-shift four-state flat-timing flat-timing-trial ir-maps ir-maps-trial ir-pictures checks-bad
 
 # FLOORPLAN AND SCAN
-# The placed database, and the routed one as well where it exists.
+# The placed database, and the routed one as well where it exists. The
+# release sets the rule for the top's AXI-domain chain: 1.1 allows the mask
+# registers of its ECO on it.
 FLOORPLAN_DB ?= $(LEVEL_DIR)/place.odb
 FLOORPLAN_ROUTED ?= $(firstword $(wildcard $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/route.odb))
 FLOORPLAN_CONFIG ?= flow/$(LEVEL)/config.tcl
 FLOORPLAN_SYNTH ?= $(LEVEL_DIR)/synth/gtl_$(LEVEL).v
+FLOORPLAN_RELEASE ?= 1.0
 
 check-floorplan:
 	$(check_level)
 	@status=0; \
 	for db in $(FLOORPLAN_DB) $(FLOORPLAN_ROUTED); do \
 	    $(call run_check,check-floorplan,$(CHECKS)/$(LEVEL)/floorplan.$$(basename $$db).log,\
-	        LEVEL=$(LEVEL) DB=$$db CONFIG=$(FLOORPLAN_CONFIG) SYNTH=$(FLOORPLAN_SYNTH) THREADS=$(CHECK_THREADS) \
-	        REPORT=$(CHECKS)/$(LEVEL)/floorplan.$$(basename $$db).rpt $(PNR) checks/floorplan.tcl); \
+	        LEVEL=$(LEVEL) RELEASE=$(FLOORPLAN_RELEASE) DB=$$db CONFIG=$(FLOORPLAN_CONFIG) SYNTH=$(FLOORPLAN_SYNTH) \
+	        THREADS=$(CHECK_THREADS) REPORT=$(CHECKS)/$(LEVEL)/floorplan.$$(basename $$db).rpt $(PNR) checks/floorplan.tcl); \
 	done; \
 	exit $$status
 
@@ -220,6 +223,7 @@ BAD_TILE_NETLIST ?= $(call newest_stage_file,$(TILE),v)
 BAD_RUNS = \
 	"check-floorplan LEVEL=tile FLOORPLAN_DB=$(CHECK_BAD)/gtl_tile.faults.odb FLOORPLAN_ROUTED= FLOORPLAN_CONFIG=$(CHECK_BAD)/tile_config.tcl FLOORPLAN_SYNTH=$(TILE)/place.v" \
 	"check-floorplan LEVEL=top FLOORPLAN_DB=$(CHECK_BAD)/gtl_top.faults.odb FLOORPLAN_ROUTED=" \
+	"check-floorplan LEVEL=top FLOORPLAN_DB=$(CHECK_BAD)/gtl_top_eco.faults.odb FLOORPLAN_ROUTED= FLOORPLAN_RELEASE=1.1" \
 	"check-slvt LEVEL=tile SLVT_DB=$(CHECK_BAD)/gtl_tile.slvt.odb" \
 	"scan-shift LEVEL=tile SCAN_NETLIST=$(CHECK_BAD)/gtl_tile.swapped.v" \
 	"four-state LEVEL=tile FOUR_STATE_NETLIST=$(CHECK_BAD)/gtl_tile.reset_cut.v" \
@@ -228,6 +232,7 @@ BAD_RUNS = \
 	"ir-maps IR_TOP_DB=$(CHECK_BAD)/gtl_top.missing.odb" \
 	"ir-maps-trial IR_TRIAL_ACTIVITY=2.0" \
 	"cell-classes CLASSES_TOP_SYNTH=$(TILE)/synth/gtl_tile.v" \
+	"cell-classes CLASSES_TOP_DB=$(CHECK_BAD)/gtl_top_eco.faults.odb CLASSES_TOP_SYNTH=$(ECO)/synth/gtl_top.v" \
 	"hold-paths HOLD_TOP_SDC=$(CHECK_BAD)/gtl_top.hold30.sdc"
 
 checks-bad:
@@ -238,6 +243,8 @@ checks-bad:
 	done; \
 	MODE=top DB=$(TOP)/place.odb OUT=$(CHECK_BAD)/gtl_top.faults.odb THREADS=$(CHECK_THREADS) \
 	    $(PNR) checks/break_layout.tcl > $(CHECK_BAD)/break_top.log 2>&1 || exit 1; \
+	MODE=eco DB=$(ECO_TOP)/final.odb OUT=$(CHECK_BAD)/gtl_top_eco.faults.odb THREADS=$(CHECK_THREADS) \
+	    $(PNR) checks/break_layout.tcl > $(CHECK_BAD)/break_eco.log 2>&1 || exit 1; \
 	sed -e 's/^set utilization 0.52/set utilization 0.60/' -e 's/^set aspect 1.6 /set aspect 1.3 /' \
 	    -e 's/^set signal_layers M2-M6/set signal_layers M2-M7/' flow/tile/config.tcl > $(CHECK_BAD)/tile_config.tcl; \
 	python3 checks/break_netlist.py $(BAD_TILE_NETLIST) $(CHECK_BAD)/gtl_tile.swapped.v --swap-scan-inputs 100 3000 > /dev/null; \
@@ -262,13 +269,19 @@ checks-bad:
 # CELL CLASSES
 # The final databases' cells by the step that added them, beside the
 # synthesized netlists. The top's run takes the tile's counts for the whole
-# design.
+# design. Any other top layout is taken for an ECO on release 1.0's final
+# layout, which is classified first: its cells keep their classes there, and
+# the other cells must carry the ECO's names.
 CLASSES_TILE_DB ?= $(TILE)/final.odb
 CLASSES_TOP_DB ?= $(TOP)/final.odb
 CLASSES_TILE_SYNTH ?= $(TILE)/synth/gtl_tile.v
 CLASSES_TOP_SYNTH ?= $(TOP)/synth/gtl_top.v
+CLASSES_START_DB ?= $(if $(filter $(TOP)/final.odb,$(CLASSES_TOP_DB)),,$(TOP)/final.odb)
+CLASSES_START_SYNTH ?= $(TOP)/synth/gtl_top.v
 CLASSES_DIR = $(CHECKS)/cells
-CLASSES_INPUTS = $(CLASSES_TILE_DB) $(CLASSES_TOP_DB) $(CLASSES_TILE_SYNTH) $(CLASSES_TOP_SYNTH)
+CLASSES_INPUTS = $(CLASSES_TILE_DB) $(CLASSES_TOP_DB) $(CLASSES_TILE_SYNTH) $(CLASSES_TOP_SYNTH) \
+	$(if $(CLASSES_START_DB),$(CLASSES_START_DB) $(CLASSES_START_SYNTH))
+CLASSES_RUNS = tile $(if $(CLASSES_START_DB),start) top
 
 .PHONY: cell-classes hold-paths
 
@@ -280,13 +293,18 @@ cell-classes:
 	LEVEL=tile DB=$(CLASSES_TILE_DB) SYNTH=$(CLASSES_TILE_SYNTH) REPORT=$(CLASSES_DIR)/tile.rpt \
 	    COUNTS=$(CLASSES_DIR)/tile.counts THREADS=$(CHECK_THREADS) \
 	    $(PNR) checks/cell_classes.tcl > $(CLASSES_DIR)/tile.log 2>&1 || status=1; \
+	$(if $(CLASSES_START_DB),LEVEL=top DB=$(CLASSES_START_DB) SYNTH=$(CLASSES_START_SYNTH) REPORT=$(CLASSES_DIR)/start.rpt \
+	    COUNTS=$(CLASSES_DIR)/start.counts TILE_COUNTS=$(CLASSES_DIR)/tile.counts CLASS_LIST=$(CLASSES_DIR)/start.classes \
+	    THREADS=$(CHECK_THREADS) $(PNR) checks/cell_classes.tcl > $(CLASSES_DIR)/start.log 2>&1 || status=1;) \
 	LEVEL=top DB=$(CLASSES_TOP_DB) SYNTH=$(CLASSES_TOP_SYNTH) REPORT=$(CLASSES_DIR)/top.rpt \
 	    COUNTS=$(CLASSES_DIR)/top.counts TILE_COUNTS=$(CLASSES_DIR)/tile.counts THREADS=$(CHECK_THREADS) \
+	    $(if $(CLASSES_START_DB),START_CLASSES=$(CLASSES_DIR)/start.classes) \
 	    $(PNR) checks/cell_classes.tcl > $(CLASSES_DIR)/top.log 2>&1 || status=1; \
-	for level in tile top; do \
-	    grep -q "^cell-classes $$level: PASS" $(CLASSES_DIR)/$$level.log || status=1; \
-	    line=$$(grep -h "^cell-classes $$level: " $(CLASSES_DIR)/$$level.log | sed 's/^cell-classes //; s/, see .*//'); \
-	    result="$$result$${result:+; }$${line:-$$level: stopped, see $(CLASSES_DIR)/$$level.log}"; \
+	for run in $(CLASSES_RUNS); do \
+	    level=$${run/start/top}; \
+	    grep -q "^cell-classes $$level: PASS" $(CLASSES_DIR)/$$run.log || status=1; \
+	    line=$$(grep -h "^cell-classes $$level: " $(CLASSES_DIR)/$$run.log | sed "s/^cell-classes $$level/$$run/; s/, see .*//"); \
+	    result="$$result$${result:+; }$${line:-$$run: stopped, see $(CLASSES_DIR)/$$run.log}"; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "cell-classes: PASS ($$result)"; else echo "cell-classes: FAIL ($$result)"; fi; \
 	exit $$status
