@@ -11,8 +11,10 @@ proc route_around {drc_report held seconds} {
 
 # HELD ROUTED REPAIR
 # As repair_routed, with the nets in held routed first and giving way last in
-# every round.
+# every round. Its own repair_design is left out: it buffered some 250 new
+# nets that break no limit, and the ECO repairs limits on the violating nets
+# alone.
 proc repair_routed_around {rules setup_margin hold_margin drc_report held} {
     repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin -hold_margin $hold_margin \
-        -route_args [list -output_drc $drc_report -first_nets $held] -hold_args [list -hold_missed_only]
+        -route_args [list -output_drc $drc_report -first_nets $held] -hold_args [list -hold_missed_only] -skip_design
 }
