@@ -312,20 +312,27 @@ change into the routed database of release 1.0 in three stages
   reset register feeds all 128 mask flops).
 * Each new cell starts at the mean place of what it connects to, nets of
   many pins aside, then takes the nearest 5 um bin of the core that still
-  has room (30% of its free area), and is legalized with every cell of
-  release 1.0 locked. In release 1.0 the prescaled flops lie at x 69 to 364
-  um and y 178 to 193 um, the top read register at x 265 to 282 um and y 164
-  to 182 um, the AXI slave at x 322 to 397 um and y 171 to 195 um, and
-  ``dec_final_or`` at x 115 um on the north edge, so the new cells fall in the
-  north strip between them. Fillers are taken out for the ECO and put back
-  under their own names wherever no new cell stands.
+  has room, and is legalized with every cell of release 1.0 locked. A bin's
+  room is 30% of its free area, less the share of its M2 and M3 tracks that
+  release 1.0 already uses, counted against 45%. The rows next to the
+  tiles, whose M2 is half used, get no new cells, and the upper rows of the
+  strip, whose M2 is a sixth used, take most. The router then moves fewer
+  wires to reach the new pins. In release 1.0 the prescaled flops lie at x
+  69 to 364 um and y 178 to 193 um, the top read register at x 265 to 282
+  um and y 164 to 182 um, the AXI slave at x 322 to 397 um and y 171 to 195
+  um, and ``dec_final_or`` at x 115 um on the north edge, so the new cells
+  fall in the north strip between them. Fillers are taken out for the ECO
+  and put back under their own names wherever no new cell stands.
 * The 128 new flops are grouped by the nearest release 1.0 flop that the core
   clock reaches through buffers alone, never behind a clock gate. Each group
-  gets a leaf buffer of its own (BUFx6f, at most 16 flops) on the first net
-  above that flop's leaf that drives buffers alone from a BUFx12f or
-  stronger, so that the leaves of release 1.0 keep their loads and slews and
-  whole subtrees move together. Their scan enable comes
-  from the same flops' scan enable nets.
+  gets a root buffer (BUFx12, 1.25 fF of input) on the input net of the
+  tree buffer two stages above that flop, placed beside it, and leaf
+  buffers of its own
+  (BUFx6f, at most 16 flops) under the root. The new flops then see as many
+  tree stages as their neighbours, and the tree of release 1.0 gains one
+  small load on each of four nets. All new flops take their scan enable
+  from one buffer on the scan enable net of the start flop nearest to their
+  middle.
 * They are scan flops and join the top's shortest chain, the AXI-domain chain
   on ``scan_in[35]`` (95 flops in release 1.0, 223 after), just ahead of its
   last flop, which stays the register that drives ``scan_out[35]``. In shift
@@ -336,14 +343,16 @@ change into the routed database of release 1.0 in three stages
   does every scan hop.
 * Repair is limited to the new cells and new buffers: every cell and net of
   release 1.0 is dont_touch for it, except the net that now also feeds the
-  first new scan flop. Setup is repaired on the global routes before any new
-  wire is laid, then the nets without wires are routed with every wire of
-  release 1.0 routed first and giving way last, and repaired again on
-  extracted wires in the same way, with half the flow's hold margin (5 ps).
-  Slew and load limits are then repaired on the nets that break them alone,
-  start nets included, since a plain repair also buffers every new net that
-  runs over a tile for sharper edges. The fill is mended and the GDS is
-  written.
+  first new scan flop. On the global routes, before any new wire is laid,
+  setup is repaired by sizing alone, and slew and load limits on the nets
+  that break them, start nets that the new logic loads included. A start
+  net that lost a pin is routed again, and one that only gained pins keeps
+  its wires. The nets without wires are then routed with every wire of
+  release 1.0 routed first and giving way last, and repaired on extracted
+  wires in the same way, with half the flow's hold margin (5 ps) and
+  without a plain limit repair, which buffers every new net that runs over
+  a tile for sharper edges. Limits are repaired once more on the nets that
+  break them. The fill is mended and the GDS is written.
 
 The sign-off configuration of release 1.1 (``signoff/gtl_top_eco.toml``)
 includes the locked limits of the top and the bumps, takes the new

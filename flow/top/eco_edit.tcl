@@ -24,13 +24,16 @@ foreach kind {changed_outputs changed_enables} {
 # SETTINGS
 set pull_limit 12
 set tap_buffer BUFx2_ASAP7_75t_R
+set enable_buffer BUFx4_ASAP7_75t_R
 set tap_fanout 8
 set tap_uses 4
 set clock_leaf_buffer BUFx6f_ASAP7_75t_L
-set strong_clock_buffers {^BUFx(12f|16f|24)_}
+set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_leaf_limit 16
 set eco_bin 5.0                     ;# um, square
 set eco_bin_share 0.3               ;# of a bin's free area, for new cells
+set busy_layers {M2 M3}
+set busy_limit 0.45                 ;# share of a bin's tracks in use that leaves no room
 
 # FILL
 # Every filler is taken out for the ECO and put back by name in the finish,
@@ -56,8 +59,10 @@ foreach inst [$block getInsts] {
     set start_cell([$inst getName]) 1
 }
 set channel [open $build_dir/eco_nets.txt w]
+set start_pins [dict create]
 foreach net [$block getNets] {
     puts $channel [$net getName]
+    dict set start_pins [$net getName] [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 close $channel
 set touched_nets {}
@@ -412,13 +417,41 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Wire on the lower signal layers takes room too: a new cell under busy M2
+# and M3 tracks makes the router move the wires that pass over it.
+set shape [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni $busy_layers} {
+            continue
+        }
+        set box [$shape getBox]
+        set key [[$shape getTechLayer] getName],[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
+        if {[info exists track_use($key)]} {
+            set track_use($key) [expr {$track_use($key) + max([$box dx], [$box dy])}]
+        } else {
+            set track_use($key) [expr {max([$box dx], [$box dy])}]
+        }
+    }
+}
 proc bin_room {x y} {
-    global bin core used eco_bin_share room
+    global bin core used eco_bin_share room track_use busy_layers busy_limit
     if {![info exists room($x,$y)]} {
         set width [expr {min([$core xMax], ($x + 1) * $bin) - max([$core xMin], $x * $bin)}]
         set height [expr {min([$core yMax], ($y + 1) * $bin) - max([$core yMin], $y * $bin)}]
         set free [expr {max(0, $width) * double(max(0, $height)) - ([info exists used($x,$y)] ? $used($x,$y) : 0)}]
-        set room($x,$y) [expr {$eco_bin_share * max(0.0, $free)}]
+        set busy 0.0
+        foreach layer $busy_layers {
+            set pitch [[[$::db getTech] findLayer $layer] getPitch]
+            set length [expr {[info exists track_use($layer,$x,$y)] ? $track_use($layer,$x,$y) : 0}]
+            set busy [expr {max($busy, $length * double($pitch) / ($bin * double($bin)))}]
+        }
+        set room($x,$y) [expr {$eco_bin_share * max(0.0, $free) * max(0.0, 1.0 - $busy / $busy_limit)}]
     }
     return $room($x,$y)
 }
@@ -468,10 +501,8 @@ puts "eco: [llength $new_insts] new cells placed"
 
 # CLOCK AND SCAN ENABLE
 # Each new flop is grouped with the nearest start flop that the core clock
-# reaches through buffers alone, by the net that drives that flop's leaf
-# buffer. Every group gets a leaf buffer of its own on that net, so that the
-# leaves of release 1.0 keep their loads, slews and arrivals. The scan enable
-# comes from the same start flop.
+# reaches through buffers alone. Every group gets leaf buffers of its own, so
+# that the leaves of release 1.0 keep their loads, slews and arrivals.
 proc ungated_core {iterm} {
     while {1} {
         set net [$iterm getNet]
@@ -500,28 +531,28 @@ foreach inst [$block getInsts] {
         lappend leaf_flops $inst
     }
 }
-# A leaf buffer of its own hangs on a tree net that drives buffers alone,
-# with a strong driver, so that its input load moves whole subtrees a little
-# and no start flop's arrival apart from its neighbours'.
-proc strong_parent {net} {
-    while {1} {
-        set driver ""
-        set sinks 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                incr sinks
-            }
+# Each group's root buffer hangs two buffers above the nearest start flop,
+# so that the new flops see as many tree stages as their neighbours.
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
-        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]
-                || (!$sinks && [regexp $::strong_clock_buffers [[$driver getMaster] getName]])} {
-            return $net
-        }
-        set net [[$driver findITerm A] getNet]
     }
+    return ""
+}
+proc tree_parent {flop} {
+    set anchor [driver_inst [[$flop findITerm CLK] getNet]]
+    set net [[$anchor findITerm A] getNet]
+    set upper [driver_inst $net]
+    if {$upper ne "" && [regexp {^BUF} [[$upper getMaster] getName]]} {
+        set anchor $upper
+        set net [[$upper findITerm A] getNet]
+    }
+    return [list $net $anchor]
 }
 set clock_groups [dict create]
+set clock_anchors [dict create]
 foreach inst $new_flops {
     lassign [$inst getLocation] x y
     set best ""
@@ -533,18 +564,55 @@ foreach inst $new_flops {
             set best_distance $distance
         }
     }
-    set leaf_driver ""
-    foreach iterm [[[$best findITerm CLK] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set leaf_driver [$iterm getInst]
-        }
-    }
-    dict lappend clock_groups [strong_parent [[$leaf_driver findITerm A] getNet]] [list $inst $x $y]
-    [$inst findITerm SE] connect [[$best findITerm SE] getNet]
-    lappend touched_nets [[$best findITerm SE] getNet]
+    lassign [tree_parent $best] parent anchor
+    dict set clock_anchors $parent $anchor
+    dict lappend clock_groups $parent [list $inst $x $y]
 }
+
+# The new flops share one scan enable net, tapped from the start flop nearest
+# to their middle, so that only one start net gains a pin.
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $new_flops {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x / double([llength $new_flops])}]
+    set sum_y [expr {$sum_y + $y / double([llength $new_flops])}]
+}
+set best ""
+foreach flop $leaf_flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $sum_x) + abs($flop_y - $sum_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+    }
+}
+set enable_net [[$best findITerm SE] getNet]
+set enable_tap [odb::dbInst_create $block [$db findMaster $enable_buffer] eco_tap_$tap_count]
+set enable_output [odb::dbNet_create $block eco_tap_net_$tap_count]
+incr tap_count
+[$enable_tap findITerm A] connect $enable_net
+[$enable_tap findITerm Y] connect $enable_output
+$enable_tap setLocation {*}[$best getLocation]
+$enable_tap setPlacementStatus PLACED
+foreach inst $new_flops {
+    [$inst findITerm SE] connect $enable_output
+}
+lappend touched_nets $enable_net
+# The leaf buffers of a group hang on one root buffer placed beside the tree
+# buffer that it mirrors. Its small input and short stub leave the start
+# tree's loads, and so the arrivals under that net, almost as they were.
 set clock_count 0
+set root_count 0
 dict for {parent members} $clock_groups {
+    set root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] eco_clkroot_$root_count]
+    set root_net [odb::dbNet_create $block eco_clkroot_net_$root_count]
+    $root_net setSigType CLOCK
+    incr root_count
+    [$root findITerm A] connect $parent
+    [$root findITerm Y] connect $root_net
+    $root setLocation {*}[[dict get $clock_anchors $parent] getLocation]
+    $root setPlacementStatus PLACED
     set members [lsort -integer -index 1 $members]
     set chunks [expr {int(ceil([llength $members] / double($clock_leaf_limit)))}]
     set per_chunk [expr {int(ceil([llength $members] / double($chunks)))}]
@@ -554,7 +622,7 @@ dict for {parent members} $clock_groups {
         set net [odb::dbNet_create $block eco_clknet_$clock_count]
         $net setSigType CLOCK
         incr clock_count
-        [$buffer findITerm A] connect $parent
+        [$buffer findITerm A] connect $root_net
         [$buffer findITerm Y] connect $net
         set sum_x 0.0
         set sum_y 0.0
@@ -569,7 +637,7 @@ dict for {parent members} $clock_groups {
     lappend touched_nets $parent
 }
 detailed_placement
-puts "eco: new flops on $clock_count leaf buffers of their own under [dict size $clock_groups] nets of the core clock tree"
+puts "eco: new flops on $clock_count leaf buffers of their own under $root_count root buffers on nets of the core clock tree"
 
 # SCAN CHAIN
 # The new flops go into the top's shortest chain just ahead of its last flop,
@@ -700,18 +768,31 @@ for {set index $chain_first} {$index < $chain_first + $chain_count} {incr index}
 }
 
 # REROUTED NETS
-# Nets whose pins changed lose their wires and are routed again.
+# A start net that lost a pin loses its wires and is routed again. One that
+# only gained pins keeps them, and the router joins the new pins to it.
+proc keeps_start_pins {net} {
+    foreach pin [dict get $::start_pins [$net getName]] {
+        set inst [$::block findInst [lindex $pin 0]]
+        if {$inst eq "NULL" || [[$inst findITerm [lindex $pin 1]] getNet] ne $net} {
+            return 0
+        }
+    }
+    return 1
+}
 set rerouted 0
+set extended 0
 foreach net [lsort -unique $touched_nets] {
-    if {[catch {$net getName}]} {
+    if {[catch {$net getName}] || [$net getWire] eq "NULL"} {
         continue
     }
-    if {[$net getWire] ne "NULL"} {
+    if {[keeps_start_pins $net]} {
+        incr extended
+    } else {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
 }
-puts "eco: wires of $rerouted start nets taken out"
+puts "eco: wires of $rerouted start nets taken out, $extended start nets keep theirs"
 global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 
 # REPAIR
@@ -731,24 +812,65 @@ foreach name [split [string trim [read $channel]] \n] {
     dict set start_nets $name 1
 }
 close $channel
-set new_nets {}
-foreach net [$block getNets] {
-    if {![dict exists $start_nets [$net getName]] || $net eq $chain_tail} {
-        lappend new_nets [$net getName]
+proc new_nets {} {
+    set names {}
+    foreach net [$::block getNets] {
+        if {![dict exists $::start_nets [$net getName]] || $net eq $::chain_tail} {
+            lappend names [$net getName]
+        }
     }
+    return $names
 }
+set new_nets [new_nets]
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells $new_cells]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_nets $new_nets]
 estimate_parasitics -global_routing
 read_built_sdc $flow_sdc $build_dir/logs/eco_edit.sdc.log
+set unrepaired $report_dir/eco_edit.unrepaired.rpt
+report_worst_slack -max -digits 1 > $unrepaired
+report_checks -path_delay max -scenes SS -group_path_count 20 -format end -digits 1 >> $unrepaired
+report_checks -path_delay max -scenes SS -fields {fanout cap slew} -digits 1 >> $unrepaired
+# Sizing alone brings the new logic within the estimate's reach. Buffering
+# at this point added some 470 buffers for start paths that the estimate reads
+# worse than the extracted layout and that stay dont_touch anyway.
 global_route -start_incremental
-repair_timing -setup
-
+repair_timing -setup -sequence {size swap vt_swap}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 estimate_parasitics -global_routing
+
+# LIMITS
+# Slew and load limits are repaired before routing, on the nets that break
+# them alone. A start net that new logic loads past a limit is freed for it.
+set limits_report $report_dir/eco_edit.limits.rpt
+report_check_types -max_slew -max_capacitance -violators > $limits_report
+set channel [open $limits_report]
+set limit_nets {}
+foreach line [split [read $channel] \n] {
+    if {![string match "*VIOLATED*" $line]} {
+        continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin]} {
+        lappend limit_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+}
+close $channel
+set limit_nets [lsort -unique $limit_nets]
+puts "eco: [llength $limit_nets] nets over a slew or load limit before routing"
+if {[llength $limit_nets]} {
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets $limit_nets]
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets [new_nets]]
+    estimate_parasitics -global_routing
+}
 report_checks -path_delay max -scenes SS -through [get_pins eco_cell_*/*] -group_path_count 10 -format end -digits 1 \
     > $report_dir/eco_edit.timing.rpt
 

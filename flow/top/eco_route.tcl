@@ -82,9 +82,8 @@ report_worst_slack -min -digits 1 >> $timing
 report_checks -path_delay max -scenes SS -group_path_count 10 -format end -digits 1 >> $timing
 report_checks -path_delay min -scenes FF -group_path_count 10 -format end -digits 1 >> $timing
 unset_dont_use [get_lib_cells $hold_cells]
-# Hold keeps half the flow's margin: the new flops' own leaves come early, so
-# every path out of them needs hold cells, and the full margin cost about 150
-# cells more than the ECO's bound allows.
+# Hold keeps half the flow's margin. The full margin added some 150 hold
+# cells in run r11, against the ECO's bound on added cells.
 repair_routed_around $rcx_rules $setup_margin [expr {$hold_margin / 2}] $report_dir/eco_route.drc.rpt $held
 
 # LIMITS
