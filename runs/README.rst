@@ -23,6 +23,8 @@ r09      top, partial sign-off   0a39da6  +29.9     0         +5.4       0      
 r10      clean release, PASS     0a39da6  +29.9     0         +5.4       0         0    5,418
 r11      ECO trials, 1.1         abb5868  -11.1     -19.1     -19.2      n/a       0    n/a
 r12      clean 1.1, top FAIL     e138cff  +8.3      0         -18.3      0         0    5,592
+r13      ECO rework, 1.1         3354b26  +21.1     0         +3.8       0         0    5,538
+r14      clean 1.1, PASS         2c562af  +21.1     0         +3.8       0         0    5,538
 =======  ======================  =======  ========  ========  =========  ========  ===  ==========
 
 Runs r01 to r03 B used flow scripts that were committed later, in 6c8167e, and
@@ -40,3 +42,9 @@ is ``make signoff`` on a fresh clone for release 1.1: the tile and the ECO
 top. Its row gives the ECO top, whose hold misses on scan hops of release
 1.0, and whose function checks found no vectors in that run
 (``r12_release_1_1.rst``).
+
+Run r13 gives sign-off's figures of its record run on the layout of trial
+d2, which ``make eco`` rebuilt at 3354b26 (the figures went into
+``signoff.csv`` in 95d5b8c), and its record tables the trials. Run r14 is ``make signoff`` on a
+fresh clone for release 1.1, whose row gives the ECO top
+(``r14_release_1_1.rst``).
