@@ -274,9 +274,20 @@ test-bench:
 	signoff run signoff/gtl_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/bench_tile
 	signoff run signoff/gtl_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/bench_top
 
-test-mutants:
+.PHONY: test-mutants-tile test-mutants-top ci-mutants
+test-mutants: test-mutants-tile test-mutants-top
+
+test-mutants-tile:
 	signoff run signoff/gtl_tile.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/mutants_tile
+
+test-mutants-top:
 	signoff run signoff/gtl_top.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/mutants_top
+
+# The mutant runs take most of CI's time and gain little from more jobs
+# (top: 704 s at four, 518 s at eight), so CI runs them side by side.
+CI_MUTANT_JOBS ?= 5
+ci-mutants:
+	$(MAKE) --no-print-directory -j 3 -O test-mutants-tile test-mutants-top eco-mutants SIGNOFF_JOBS=$(CI_MUTANT_JOBS)
 
 # The top is judged early on its synthesized netlist, with the views of the
 # tile that the same run builds.
@@ -284,7 +295,7 @@ test-early: $(TILE)/place.odb $(TILE_VIEWS) $(TILE)/final.gds $(TOP)/synth/gtl_t
 	signoff run signoff/gtl_tile.toml --early $(TILE)/place.def -j $(SIGNOFF_JOBS) --out $(CI)/early_tile
 	signoff run signoff/gtl_top.toml --early $(TOP)/synth/gtl_top.v -j $(SIGNOFF_JOBS) --out $(CI)/early_top
 
-ci: test test-mutants eco-mutants tile-place tile-equiv test-early
+ci: test ci-mutants tile-place tile-equiv test-early
 	$(MAKE) check-floorplan LEVEL=tile FLOORPLAN_ROUTED=
 
 # PICTURES
