@@ -378,8 +378,7 @@ shift check expecting 223 flops on ``scan_in[35]``. The sign-off of the
 release 1.0 top remains a target of its own (``make signoff-top-1.0``). The
 ECO's figures go into ``runs/signoff.csv`` under ``gtl_top_eco``. CI cannot
 build the routed top within its time, so it runs the release 1.1 model tests,
-its bench, its coverage and mutants and the early sign-off of its
-synthesized netlist.
+its bench, and its coverage and mutants beside those of release 1.0.
 
 Views
 ~~~~~

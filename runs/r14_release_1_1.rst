@@ -56,11 +56,33 @@ scan chain on ``scan_in[35]``   95 flops                223 flops (the other 35 
 wire length                     574,381 um              604,167 um
 ==============================  ======================  ==========================================
 
-The ECO's cells by class (``cell-classes``): 128 registers, 506 cone cells,
-83 tap buffers (82 on start nets that the new logic reads, one for the scan
-enable), 15 clock buffers (4 roots, 11 leaves), 17 hold buffers and 129
-buffers of the limit repair, and no setup repair buffer. The start layout
-keeps 48,778 of its 48,906 cells with the classes of its own run.
+The top's cells by class (``cell-classes``, cells without fill):
+
+==================================  ==========  ==========
+class                               r10         r14
+==================================  ==========  ==========
+synthesized flops                   5,382       5,382
+synthesized clock gates             322         322
+synthesized combinational           15,630      15,528
+clock tree buffers and root delay   862         862
+hold buffers                        1,603       1,603
+setup repair                        1,276       1,276
+repeaters                           15,322      15,296
+port buffers                        942         942
+taps and ties                       7,567       7,567
+ECO registers                       n/a         128
+ECO cone cells                      n/a         506
+ECO tap buffers                     n/a         83
+ECO clock buffers                   n/a         15
+ECO hold buffers                    n/a         17
+ECO limit repair                    n/a         129
+total                               48,906      49,656
+==================================  ==========  ==========
+
+The 128 cells of release 1.0 that the ECO removed were 102 combinational
+cells and 26 repeaters of the old cones. Of the 83 tap buffers, 82 sit on
+start nets that the new logic reads and one feeds the new flops' scan
+enable, and the clock buffers are 4 roots and 11 leaves.
 
 The worst setup path through the new logic runs from ``cfg_addr[5]`` into
 the top read register (``top_read_q[29]``, +35.1 ps at SS), and the worst
