@@ -5,7 +5,9 @@ TILES = 8
 ALGORITHMS = 64
 ALGORITHMS_PER_TILE = 8
 SPACING = 30                           # cycles between accepted starts, at least
+RUN_FIRST = 2                          # first cycle of a crossing that needs run, the last is its prescale cycle
 FACTOR_MASK = 0xFFFFFF
+ALL_ALGORITHMS = (1 << ALGORITHMS) - 1
 OKAY, SLVERR = 0, 2
 
 # ADDRESS MAP
@@ -14,6 +16,8 @@ INFO = 0x0004
 CROSSINGS = 0x0008
 INCOMPLETE = 0x000C
 DROPPED = 0x0010
+FINOR_MASK = 0x0020
+VETO_MASK = 0x0028
 PRESCALE = 0x0100
 TILE_BASE = 0x8000
 TILE_STRIDE = 0x1000
@@ -28,9 +32,18 @@ COUNTERS = {CROSSINGS: "crossings", INCOMPLETE: "incomplete", DROPPED: "dropped"
 SATURATES = {"crossings": False, "incomplete": True, "dropped": True}
 WIDTHS = {"crossings": 32, "incomplete": 16, "dropped": 16}
 
+# mask halves: address to (mask, first algorithm)
+MASK_HALVES = {FINOR_MASK: ("finor", 0), FINOR_MASK + 4: ("finor", 32),
+               VETO_MASK: ("veto", 0), VETO_MASK + 4: ("veto", 32)}
+MASK_RESETS = {"finor": ALL_ALGORITHMS, "veto": 0}
+
 
 def decision_latency(slots):
     return 11 + slots
+
+
+def prescale_delay(slots):
+    return 9 + slots
 
 
 def slot_address(tile, slot, word):
@@ -58,7 +71,7 @@ def decode(address, slots):
     """Where a byte address goes: ("register", address), ("prescale", a), ("tile", t, word) or None."""
     address &= 0xFFFC
     if address < 0x1000:
-        if address in (CONTROL, INFO) or address in COUNTERS:
+        if address in (CONTROL, INFO) or address in COUNTERS or address in MASK_HALVES:
             return ("register", address)
         if PRESCALE <= address < PRESCALE + 4 * ALGORITHMS:
             return ("prescale", (address - PRESCALE) // 4)
@@ -103,6 +116,7 @@ class Crossing:
     complete: bool = True
     run_held: bool = True
     maybe: bool = False                # start accepted or not, depending on the reset release
+    masks: dict = None                 # as held after the prescale cycle
 
 
 @dataclasses.dataclass
@@ -119,8 +133,9 @@ class Decision:
 class GtlTop:
     """The top: link checker, run, prescale, final-OR and the registers, stepped one clk cycle at a time.
 
-    A register access lands between two cycles. Counters are kept as a pair (certain, possible), so that
-    words whose fate depends on the exact reset release (step with uncertain=True) widen the range only.
+    A register access lands between two cycles: one made after step() of cycle n lands in cycle n. Counters
+    are kept as a pair (certain, possible), so that words whose fate depends on the exact reset release (step
+    with uncertain=True) widen the range only.
     """
 
     def __init__(self, slots=None, tile_factory=None):
@@ -128,6 +143,7 @@ class GtlTop:
         factory = tile_factory or _tile_factory(self.slots)
         self.tiles = [factory() for _ in range(TILES)]
         self.latency = decision_latency(self.slots)
+        self.prescale_delay = prescale_delay(self.slots)
         self.factors = [0] * ALGORITHMS
         self.cycle = 0
         self.reset_core()
@@ -137,10 +153,14 @@ class GtlTop:
         self.run = 0
         self.counts = [0] * ALGORITHMS
         self.counters = {name: [0, 0] for name in WIDTHS}
+        self.masks = dict(MASK_RESETS)
         self.flight = []
         self.pending = None
         self.last_start = None
         self.last_maybe_start = None
+
+    def reset_axi(self):
+        """The AXI reset reaches nothing in the core: run, counters, factors, masks and menus are kept."""
 
     # REGISTERS
     def access(self, write, address, data=0, strobe=0xF):
@@ -170,6 +190,14 @@ class GtlTop:
             return OKAY, self.run
         if register == INFO:
             return OKAY, 0 if write else self.slots | TILES << 8
+        if register in MASK_HALVES:
+            name, first = MASK_HALVES[register]
+            half = self.masks[name] >> first & 0xFFFFFFFF
+            if write:
+                half = merge(half, data, strobe)
+                self.masks[name] = self.masks[name] & ~(0xFFFFFFFF << first) | half << first
+                return OKAY, 0
+            return OKAY, half
         name = COUNTERS[register]
         if write:
             if strobe:
@@ -228,7 +256,7 @@ class GtlTop:
         if not rule:
             self._count("dropped", maybe=uncertain)
             return
-        crossing = Crossing(cycle, cycle + self.latency, [data, 0, 0], run_held=bool(self.run), maybe=uncertain)
+        crossing = Crossing(cycle, cycle + self.latency, [data, 0, 0], maybe=uncertain)
         if uncertain:
             self.last_maybe_start = cycle
         else:
@@ -257,17 +285,26 @@ class GtlTop:
                 self.counts[algorithm] += 1
         return passed
 
+    @staticmethod
+    def final_or(algo, masks):
+        return int((algo & masks["finor"]) != 0 and (algo & masks["veto"]) == 0)
+
     def _decide(self, crossing):
         passed = crossing.run_held and crossing.complete
         algo = self.prescale(self.algorithms(crossing.words)) if passed else 0
-        return Decision(crossing.due, crossing.start, int(algo != 0), algo, passed, crossing.maybe, crossing.complete)
+        final_or = self.final_or(algo, crossing.masks) if passed else 0
+        return Decision(crossing.due, crossing.start, final_or, algo, passed, crossing.maybe, crossing.complete)
 
     def step(self, valid=False, obj_type=0, data=0, uncertain=False):
         """One clk cycle with this word at the ports. Returns the decision whose dec_valid is in this cycle."""
         cycle = self.cycle
         self._link(cycle, bool(valid), obj_type & 3, data, uncertain)
         for crossing in self.flight:
-            crossing.run_held = crossing.run_held and bool(self.run)
+            if RUN_FIRST <= cycle - crossing.start <= self.prescale_delay:
+                crossing.run_held = crossing.run_held and bool(self.run)
+            # a mask write that lands in the prescale cycle still counts
+            if cycle == crossing.start + self.prescale_delay + 1:
+                crossing.masks = dict(self.masks)
         decision = None
         if self.flight and self.flight[0].due == cycle:
             decision = self._decide(self.flight.pop(0))

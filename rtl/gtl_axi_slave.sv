@@ -47,7 +47,7 @@ module gtl_axi_slave
     logic prescale;
     logic slot;
     logic term;
-    top_register = (address[15:8] == 8'h00) && (address[7:2] <= 6'd4);
+    top_register = (address[15:8] == 8'h00) && ((address[7:2] <= 6'd4) || (address[7:4] == 4'h2));
     prescale = (address[15:8] == 8'h01);
     slot = address[15] && !address[11] && (int'(address[10:6]) < SLOTS) && !address[5];
     term = address[15] && (address[11:9] == 3'b100) && (address[3:2] != 2'd3);

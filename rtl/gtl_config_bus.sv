@@ -34,7 +34,11 @@ module gtl_config_bus
   // PRESCALE FACTORS
   output logic         factor_write,
   output logic [5:0]   factor_index,
-  input  logic [23:0]  factor_read
+  input  logic [23:0]  factor_read,
+
+  // FINAL-OR MASKS
+  output logic [63:0]  finor_mask,
+  output logic [63:0]  veto_mask
 );
 
   // REGISTER ADDRESSES
@@ -44,6 +48,7 @@ module gtl_config_bus
   localparam logic [9:0] INCOMPLETE_WORD = 10'h003;
   localparam logic [9:0] DROPPED_WORD = 10'h004;
   localparam logic [3:0] PRESCALE_PAGE = 4'h1;      // word address bits 9:6
+  localparam logic [7:0] MASK_WORDS = 8'h02;        // word address bits 9:2, FINOR_MASK and VETO_MASK
 
   // ISSUE
   // An access runs through four stages. It is at the tile ports in stage 0,
@@ -106,6 +111,35 @@ module gtl_config_bus
     end
   end
 
+  // FINAL-OR MASKS
+  // Word 8 and 9 hold FINOR_MASK, words 10 and 11 VETO_MASK, low half first.
+  // A write lands byte by byte at the end of stage 0, like every top register.
+  logic mask_write;
+
+  assign mask_write = top_write && (cfg_addr[9:2] == MASK_WORDS);
+
+  for (genvar b = 0; b < 8; b++) begin : g_mask_byte
+    logic finor_hit;
+    logic veto_hit;
+
+    assign finor_hit = mask_write && !cfg_addr[1] && (cfg_addr[0] == 1'(b / 4)) && cfg_wstrb[b % 4];
+    assign veto_hit = mask_write && cfg_addr[1] && (cfg_addr[0] == 1'(b / 4)) && cfg_wstrb[b % 4];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        finor_mask[8*b +: 8] <= 8'hFF;
+        veto_mask[8*b +: 8] <= 8'h00;
+      end else begin
+        if (finor_hit) begin
+          finor_mask[8*b +: 8] <= cfg_wdata[8*(b % 4) +: 8];
+        end
+        if (veto_hit) begin
+          veto_mask[8*b +: 8] <= cfg_wdata[8*(b % 4) +: 8];
+        end
+      end
+    end
+  end
+
   // ERROR AND CROSSING COUNTERS
   // A clear and an event in the same cycle leave the count at 1, so that no
   // event is lost.
@@ -156,6 +190,13 @@ module gtl_config_bus
     top_read = 32'd0;
     if (cfg_addr[9:6] == PRESCALE_PAGE) begin
       top_read = {8'd0, factor_read};
+    end else if (cfg_addr[9:2] == MASK_WORDS) begin
+      unique case (cfg_addr[1:0])
+        2'd0:    top_read = finor_mask[31:0];
+        2'd1:    top_read = finor_mask[63:32];
+        2'd2:    top_read = veto_mask[31:0];
+        default: top_read = veto_mask[63:32];
+      endcase
     end else begin
       unique case (cfg_addr)
         CONTROL_WORD:    top_read = {31'd0, run};

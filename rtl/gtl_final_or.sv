@@ -14,6 +14,8 @@ module gtl_final_or
   output logic        alg_due,                      // cycle 8 + SLOTS, alg_valid expected from the tiles
   output logic        advance,                      // cycle 9 + SLOTS, the crossing passes
   input  logic [63:0] prescaled,                    // cycle 10 + SLOTS
+  input  logic [63:0] finor_mask,
+  input  logic [63:0] veto_mask,
 
   // DECISION PORTS
   output logic        dec_valid,                    // cycle 11 + SLOTS
@@ -52,7 +54,14 @@ module gtl_final_or
   assign advance = pass_q[STAGES-1] && run;
 
   // DECISION REGISTER
+  // An algorithm enters the final-OR through its FINOR_MASK bit, and one that
+  // passed its prescale with its VETO_MASK bit set keeps the crossing at 0.
   logic decide_q;
+  logic accept;
+  logic veto;
+
+  assign accept = |(prescaled & finor_mask);
+  assign veto = |(prescaled & veto_mask);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,7 +72,7 @@ module gtl_final_or
     end else begin
       decide_q <= valid_q[STAGES-1];
       dec_valid <= decide_q;
-      dec_final_or <= |prescaled;
+      dec_final_or <= accept && !veto;
       dec_algo <= prescaled;
     end
   end

@@ -165,6 +165,8 @@ module gtl_top (
   logic         factor_write;
   logic [5:0]   factor_index;
   logic [23:0]  factor_read;
+  logic [63:0]  finor_mask;
+  logic [63:0]  veto_mask;
 
   gtl_config_bus u_config_bus (
     .clk                (clk),
@@ -190,7 +192,9 @@ module gtl_top (
     .word_dropped       (word_dropped),
     .factor_write       (factor_write),
     .factor_index       (factor_index),
-    .factor_read        (factor_read)
+    .factor_read        (factor_read),
+    .finor_mask         (finor_mask),
+    .veto_mask          (veto_mask)
   );
 
   // PRESCALE
@@ -223,6 +227,8 @@ module gtl_top (
     .alg_due           (alg_due),
     .advance           (advance),
     .prescaled         (prescaled),
+    .finor_mask        (finor_mask),
+    .veto_mask         (veto_mask),
     .dec_valid         (dec_valid),
     .dec_final_or      (dec_final_or),
     .dec_algo          (dec_algo)

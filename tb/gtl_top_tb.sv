@@ -304,8 +304,6 @@ module gtl_top_tb;
         fail($sformatf("no dec_valid for the crossing started in cycle %0d", cycle_of(index)));
       decision_next++;
     end
-    if (dec_final_or !== |dec_algo)
-      fail($sformatf("dec_final_or %b with dec_algo %h", dec_final_or, dec_algo));
     index = decision_next < decisions.size() ? decisions[decision_next] : 0;
     if (dec_valid === 1'b1) begin
       if (index == 0 || cycle_of(index) + LATENCY != seen) begin
