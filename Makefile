@@ -197,42 +197,18 @@ signoff/gtl_top.bumps.toml: $(TOP)/final.odb flow/top/config.tcl flow/top/bumps.
 # count by class and the worst hold paths for the run record. Each step prints
 # one line, and the target fails when any step fails or cannot run. The own
 # checks run beside the top's sign-off. SIGNOFF_FLAGS passes options such as
-# --release to both sign-off runs. Release 1.1 is signed off with the ECO top,
-# and signoff-top-1.0 signs off release 1.0 as it was.
+# --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
-SIGNOFF_RELEASE ?= 1.1
 SIGNOFF_DIR = build/signoff_steps
-OWN_CHECKS_1.0 = "scan-shift LEVEL=tile" "scan-shift LEVEL=top" "four-state LEVEL=tile" "four-state LEVEL=top" \
+OWN_CHECKS = "scan-shift LEVEL=tile" "scan-shift LEVEL=top" "four-state LEVEL=tile" "four-state LEVEL=top" \
 	"flat-timing" "check-slvt LEVEL=top" "check-floorplan LEVEL=tile" "check-floorplan LEVEL=top" "ir-maps" \
 	"cell-classes" "hold-paths"
-ECO_CHECKS = CHECKS=build/checks_eco
-OWN_CHECKS_1.1 = "scan-shift LEVEL=tile $(ECO_CHECKS)" \
-	"scan-shift LEVEL=top LEVEL_DIR=$(ECO_TOP) SCAN_TOP_LOG=$(ECO_TOP)/logs/eco_edit.log $(ECO_CHECKS)" \
-	"four-state LEVEL=tile $(ECO_CHECKS)" "four-state LEVEL=top FOUR_STATE_NETLIST=$(ECO)/synth/gtl_top.v $(ECO_CHECKS)" \
-	"flat-timing FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef FLAT_DIR=build/checks_eco/flat" \
-	"check-slvt LEVEL=top LEVEL_DIR=$(ECO_TOP) $(ECO_CHECKS)" "check-floorplan LEVEL=tile $(ECO_CHECKS)" \
-	"check-floorplan LEVEL=top LEVEL_DIR=$(ECO_TOP) FLOORPLAN_DB=$(ECO_TOP)/final.odb FLOORPLAN_ROUTED= FLOORPLAN_SYNTH=$(ECO)/synth/gtl_top.v \
-	FLOORPLAN_RELEASE=1.1 $(ECO_CHECKS)" \
-	"ir-maps IR_TOP_DB=$(ECO_TOP)/final.odb IR_TOP_NETLIST=$(ECO_TOP)/final.v IR_TOP_SPEF=$(ECO_TOP)/final.spef IR_DIR=build/checks_eco/ir" \
-	"cell-classes CLASSES_TOP_DB=$(ECO_TOP)/final.odb CLASSES_TOP_SYNTH=$(ECO)/synth/gtl_top.v $(ECO_CHECKS)" \
-	"hold-paths HOLD_TOP_DB=$(ECO_TOP)/final.odb HOLD_TOP_SPEF=$(ECO_TOP)/final.spef $(ECO_CHECKS)"
-LAYOUTS_1.0 = tile top
-LAYOUTS_1.1 = tile top eco-start eco
-TOP_CONFIG_1.0 = gtl_top
-TOP_CONFIG_1.1 = gtl_top_eco
-OWN_CHECKS = $(OWN_CHECKS_$(SIGNOFF_RELEASE))
-SIGNOFF_TOP = $(TOP_CONFIG_$(SIGNOFF_RELEASE))
-
-.PHONY: signoff-top-1.0
-signoff-top-1.0:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_RELEASE=1.0
+LAYOUTS = tile top
 
 signoff:
 	@rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR); \
-	if [ -z "$(SIGNOFF_TOP)" ]; then echo "make signoff: FAIL, no release $(SIGNOFF_RELEASE)"; exit 1; fi; \
-	echo "release $(SIGNOFF_RELEASE), top $(SIGNOFF_TOP)"; \
-	if $(MAKE) --no-print-directory $(LAYOUTS_$(SIGNOFF_RELEASE)) > $(SIGNOFF_DIR)/layouts.log 2>&1; then \
-	    echo "layouts: PASS ($(LAYOUTS_$(SIGNOFF_RELEASE)) to GDS, clock trees within their limits at SS, TT and FF)"; \
+	if $(MAKE) --no-print-directory $(LAYOUTS) > $(SIGNOFF_DIR)/layouts.log 2>&1; then \
+	    echo "layouts: PASS ($(LAYOUTS) to GDS, clock trees within their limits at SS, TT and FF)"; \
 	else \
 	    echo "layouts: FAIL, see $(SIGNOFF_DIR)/layouts.log"; exit 1; \
 	fi; \
@@ -243,9 +219,9 @@ signoff:
 	( for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || echo "$$check: FAIL, the target stopped"; \
 	done ) > $(SIGNOFF_DIR)/own.log 2>&1 & own=$$!; \
-	signoff run signoff/$(SIGNOFF_TOP).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/$(SIGNOFF_TOP).log 2>&1 || status=1; \
-	echo "signoff $(SIGNOFF_TOP): $$(tail -1 $(SIGNOFF_DIR)/$(SIGNOFF_TOP).log)"; \
-	grep -q '^SIGNOFF PASS' <(tail -1 $(SIGNOFF_DIR)/$(SIGNOFF_TOP).log) || status=1; \
+	signoff run signoff/gtl_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_DIR)/gtl_top.log 2>&1 || status=1; \
+	echo "signoff gtl_top: $$(tail -1 $(SIGNOFF_DIR)/gtl_top.log)"; \
+	grep -q '^SIGNOFF PASS' <(tail -1 $(SIGNOFF_DIR)/gtl_top.log) || status=1; \
 	wait $$own || status=1; \
 	grep -vE '^make(\[[0-9]+\])?: ' $(SIGNOFF_DIR)/own.log; \
 	if grep -qE ': FAIL|^FAULT|^UNKNOWN' $(SIGNOFF_DIR)/own.log || ! grep -qE ': PASS' $(SIGNOFF_DIR)/own.log; then status=1; fi; \
@@ -259,7 +235,7 @@ CI = build/ci
 SIGNOFF_JOBS ?= 8
 
 .PHONY: test test-model test-vectors test-bench test-mutants test-early ci signoff
-test: test-model test-vectors test-bench eco-test
+test: test-model test-vectors test-bench
 
 test-model:
 	python3 -m pytest -q model
@@ -285,9 +261,9 @@ test-mutants-top:
 
 # The mutant runs take most of CI's time and gain little from more jobs
 # (top: 704 s at four, 518 s at eight), so CI runs them side by side.
-CI_MUTANT_JOBS ?= 5
+CI_MUTANT_JOBS ?= 7
 ci-mutants:
-	$(MAKE) --no-print-directory -j 3 -O test-mutants-tile test-mutants-top eco-mutants SIGNOFF_JOBS=$(CI_MUTANT_JOBS)
+	$(MAKE) --no-print-directory -j 2 -O test-mutants-tile test-mutants-top SIGNOFF_JOBS=$(CI_MUTANT_JOBS)
 
 # The top is judged early on its synthesized netlist, with the views of the
 # tile that the same run builds.
@@ -315,4 +291,3 @@ runs/img/gtl_top_gds.png: $(TOP)/final.gds flow/gds_picture.py
 	mkdir -p runs/img $(TOP)/reports
 	klayout -zz -r flow/gds_picture.py -rd gds=$< -rd image=$(TOP)/reports/final.gds.png -rd width=960
 	magick $(TOP)/reports/final.gds.png -colors 48 PNG8:$@
-include eco/eco.mk

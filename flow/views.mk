@@ -20,7 +20,24 @@ view_input = $(if $(wildcard $(1)),$(abspath $(1)),$(1))
 $(VIEWS)/logs:
 	mkdir -p $@
 
-views: $(addprefix views-,$(VIEW_LEVELS)) $(VIEWS)/manifest.txt
+views: $(addprefix views-,$(VIEW_LEVELS)) $(VIEWS)/manifest.txt $(VIEWS)/work/gtl_top/lef.same
+
+# RELEASED TOP LEF
+# The top keeps the pins, pin order, outline and grid of release 1.1, so its
+# LEF must equal that release's byte for byte. The digest is sha256sum's of
+# build/views/gtl_top/gtl_top.lef from run r14 (commit 2c562af), which also
+# equalled release 1.0's.
+TOP_LEF_SHA256 = fe14657e57c7f0a4e460609e30280fb73c95f62d5db727bf6311be32198b8327
+
+define check_top_lef
+	@digest=$$(sha256sum $(1) | cut -d' ' -f1); \
+	if [ "$$digest" = "$(TOP_LEF_SHA256)" ]; then echo "views-lef-release gtl_top: PASS, equal to release 1.1's"; \
+	else echo "views-lef-release gtl_top: FAIL, $(1) differs from release 1.1's (sha256 $$digest)"; exit 1; fi
+endef
+
+$(VIEWS)/work/gtl_top/lef.same: $(VIEWS)/gtl_top/gtl_top.lef
+	$(call check_top_lef,$<)
+	touch $@
 
 define view_level
 VIEWS_$(1) = $(VIEWS)/gtl_$(1)/gtl_$(1).gds $(VIEWS)/gtl_$(1)/gtl_$(1).lef $(VIEWS)/work/gtl_$(1)/lef.checked \
@@ -97,9 +114,10 @@ $(VIEWS)/manifest.txt: $(foreach level,$(VIEW_LEVELS),$(VIEWS_$(level)))
 # BAD INPUTS
 # Each check must fail on a copy of a tile view with one fault: a Liberty
 # without one setup arc, an SDC with one input delay moved by 50 ps, and a LEF
-# without one pin. The target passes only if all three fail as they should.
+# without one pin. The top's LEF with one pin removed must differ from release
+# 1.1's. The target passes only if all four fail as they should.
 VIEWS_BAD = $(VIEWS)/bad
-views-bad: views-tile $(VIEWS)/work/gtl_tile/gtl_tile.func.source.txt $(VIEWS)/work/gtl_tile/gtl_tile.probe.SS.txt $(VIEWS)/work/gtl_tile/gtl_tile.pins.txt
+views-bad: views-tile views-top $(VIEWS)/work/gtl_tile/gtl_tile.func.source.txt $(VIEWS)/work/gtl_tile/gtl_tile.probe.SS.txt $(VIEWS)/work/gtl_tile/gtl_tile.pins.txt
 	mkdir -p $(VIEWS_BAD)
 	python3 flow/views/break.py lib $(VIEWS)/gtl_tile/gtl_tile.SS.lib $(VIEWS_BAD)/gtl_tile.SS.lib
 	! VIEW_LIB=$(VIEWS_BAD)/gtl_tile.SS.lib VIEW_REPORT=$(VIEWS_BAD)/gtl_tile.liberty.SS.rpt LEVEL=tile CORNER=SS \
@@ -112,7 +130,15 @@ views-bad: views-tile $(VIEWS)/work/gtl_tile/gtl_tile.func.source.txt $(VIEWS)/w
 	python3 flow/views/break.py lef $(VIEWS)/gtl_tile/gtl_tile.lef $(VIEWS_BAD)/gtl_tile.lef
 	! VIEW_LEF=$(VIEWS_BAD)/gtl_tile.lef LEVEL=tile $(VIEW_PNR) flow/views/check_lef.tcl 2>&1 | tee $(VIEWS_BAD)/lef.log
 	grep -q '^views-lef gtl_tile: FAIL 1 misses, first: pin .* missing' $(VIEWS_BAD)/lef.log
-	grep -h ': FAIL' $(VIEWS_BAD)/liberty.log $(VIEWS_BAD)/sdc.log $(VIEWS_BAD)/lef.log
+	python3 flow/views/break.py lef $(VIEWS)/gtl_top/gtl_top.lef $(VIEWS_BAD)/gtl_top.lef
+	! $(MAKE) --no-print-directory views-lef-release LEF_RELEASE_INPUT=$(VIEWS_BAD)/gtl_top.lef 2>&1 | tee $(VIEWS_BAD)/lef_release.log
+	grep -q '^views-lef-release gtl_top: FAIL' $(VIEWS_BAD)/lef_release.log
+	grep -h ': FAIL' $(VIEWS_BAD)/liberty.log $(VIEWS_BAD)/sdc.log $(VIEWS_BAD)/lef.log $(VIEWS_BAD)/lef_release.log
+
+.PHONY: views-lef-release
+LEF_RELEASE_INPUT ?= $(VIEWS)/gtl_top/gtl_top.lef
+views-lef-release:
+	$(call check_top_lef,$(LEF_RELEASE_INPUT))
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL :=
