@@ -65,3 +65,9 @@ reason = "declared for the partition's test interface and used by none of the ti
 # top's M7 straps with the tile's M6 straps (the included sources file).
 [power]
 workload = "test=workload"
+
+# RELEASE 1.2
+# Power is recovered without giving up setup margin.
+[[goal]]
+figure = "setup_slack_ns"              # 2% of the period
+min = 0.0166

@@ -58,3 +58,14 @@ reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of both respon
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "address bits 1:0 are ignored (Genipap-GTL interface, AXI4-Lite)"
+
+# RELEASE 1.2
+# Power is recovered without giving up setup margin. Release 1.1 gave
+# 72.60 mW and +21.1 ps (run r14).
+[[goal]]
+figure = "power_mw"                    # stress workload, tiles at their own bench's power
+max = 69.0
+
+[[goal]]
+figure = "setup_slack_ns"              # 2% of the period
+min = 0.0166
