@@ -248,9 +248,9 @@ Release 1.1 adds the final-OR mask and the veto mask of the interface note
 control uses the first for monitoring algorithms, which are recorded in
 ``dec_algo`` and kept out of the final-OR, and the second for algorithms that
 suppress the final-OR of a crossing in which they pass their prescale. The
-change comes late, so it is made as an ECO on the routed top of release 1.0:
-the tiles, the pins, the outline and every placed cell of the top stay as
-signed off, and chip integration takes only the top's new timing models,
+change came late, so it was made as an ECO on the routed top of release 1.0:
+the tiles, the pins, the outline and every placed cell of the top stayed as
+signed off, and chip integration took only the top's new timing models,
 netlists, parasitics and GDS.
 
 Logic
@@ -285,108 +285,15 @@ register               flops       reset by ``rst_n``            module
   the partition budgets (250 ps for 450 um), 5% derate, 25 ps of uncertainty
   and 30 ps of setup, it needs about 580 ps of the 831.6 ps period.
 
-ECO
-~~~
-
-The RTL of release 1.0 stays in ``rtl/``, and the release 1.1 change, with the
-model, the vector generator and the top bench that test it, is kept as patches
-in ``eco/``. ``make eco`` applies them to a copy under the build folder,
-synthesizes the patched RTL with the script of release 1.0 and brings the
-change into the routed database of release 1.0 in three stages
-(``flow/top/eco_edit.tcl``, ``eco_route.tcl`` and ``eco_finish.tcl``):
-
-* Every register whose next-state function differs between the two
-  synthesized netlists, and every new register, is found by simulating both
-  netlists' cones on the same leaf values, uniform, weighted and shaped as
-  small numbers on each bus (``flow/top/eco_cones.py``). Their cones are
-  copied from the new netlist, with the register names kept and the gates
-  under new names, and cut wherever the routed top already has a net of the
-  same function and support. The old cones lose their loads and are swept
-  with the repair buffers on them. The equivalence check of sign-off then
-  proves the result against the new netlist.
-* A start net that the new logic reads feeds it through a buffer of its own
-  beside the net's driver, so that the start net gains one small load and
-  the timing of release 1.0 is kept. That is done for every net inside an
-  old cone, and for a register's output where it reaches a tile or more than
-  eight loads, or the new logic reads it more than four times (the core
-  reset register feeds all 128 mask flops).
-* Each new cell starts at the mean place of what it connects to, nets of
-  many pins aside, then takes the nearest 5 um bin of the core that still
-  has room, and is legalized with every cell of release 1.0 locked. A bin's
-  room is 30% of its free area, less the share of its M2 and M3 tracks that
-  release 1.0 already uses, counted against 45%. The rows next to the
-  tiles, whose M2 is half used, get no new cells, and the upper rows of the
-  strip, whose M2 is a sixth used, take most. The router then moves fewer
-  wires to reach the new pins. In release 1.0 the prescaled flops lie at x
-  69 to 364 um and y 178 to 193 um, the top read register at x 265 to 282
-  um and y 164 to 182 um, the AXI slave at x 322 to 397 um and y 171 to 195
-  um, and ``dec_final_or`` at x 115 um on the north edge, so the new cells
-  fall in the north strip between them. Fillers are taken out for the ECO
-  and put back under their own names wherever no new cell stands.
-* The 128 new flops are grouped by the nearest release 1.0 flop that the core
-  clock reaches through buffers alone, never behind a clock gate. Each group
-  gets a root buffer (BUFx12, 1.25 fF of input) on the input net of the
-  tree buffer two stages above that flop, placed beside it, and leaf
-  buffers of its own
-  (BUFx6f, at most 16 flops) under the root. The new flops then see as many
-  tree stages as their neighbours, and the tree of release 1.0 gains one
-  small load on each of four nets. All new flops take their scan enable
-  from one buffer on the scan enable net of the start flop nearest to their
-  middle.
-* They are scan flops and join the top's shortest chain, the AXI-domain chain
-  on ``scan_in[35]`` (95 flops in release 1.0, 223 after), just ahead of its
-  last flop, which stays the register that drives ``scan_out[35]``. In shift
-  mode the clock controller puts the test clock on both clock ports, so the
-  chain stays on one clock and needs no lockup latch. The flow's constraints
-  time the hops into and out of the new flops in functional mode, where the
-  two clocks are timed together, and repair gives them hold margin as it
-  does every scan hop.
-* Repair is limited to the new cells and new buffers: every cell and net of
-  release 1.0 is dont_touch for it, except the net that now also feeds the
-  first new scan flop. On the global routes, before any new wire is laid,
-  setup is repaired by sizing alone, and slew and load limits on the nets
-  that break them, start nets that the new logic loads included. A start
-  net that lost a pin is routed again, and one that only gained pins keeps
-  its wires. The nets without wires are then routed with every wire of
-  release 1.0 routed first and giving way last, and repaired on extracted
-  wires in the same way, with half the flow's hold margin (5 ps) and
-  without a plain limit repair, which buffers every new net that runs over
-  a tile for sharper edges. Limits are repaired once more on the nets that
-  break them. The fill is mended and the GDS is written.
-
-The sign-off configuration of release 1.1 (``signoff/gtl_top_eco.toml``)
-includes the locked limits of the top and the bumps, takes the new
-synthesized netlist as its reference, and compares the final layout with the
-routed top of release 1.0 for ports, pins, pin order, outline and placement.
-Its goals bound the ECO:
-
-================  ======================================================
-figure            bound
-================  ======================================================
-cells_added       at most 1,500
-cells_moved       0
-nets_rerouted     at most 2,199 (5% of the 43,996 nets of release 1.0)
-================  ======================================================
-
-Before the ECO, the rebuilt top of release 1.0 is compared with the one
-that was signed off (run r10) by the digest of its DEF, so that the ECO and
-its frozen comparison start from the signed-off layout.
-
-``make signoff`` builds both levels of release 1.0, signs off the tile, builds
-the ECO, signs off the ECO top and runs every own check on it, with the scan
-shift check expecting 223 flops on ``scan_in[35]``. The sign-off of the
-release 1.0 top remains a target of its own (``make signoff-top-1.0``). The
-ECO's figures go into ``runs/signoff.csv`` under ``gtl_top_eco``. CI cannot
-build the routed top within its time, so it runs the release 1.1 model tests,
-its bench, and its coverage and mutants beside those of release 1.0.
-
-Views
+Build
 ~~~~~
 
-The pins, the outline, the power grid and the bumps do not change, so the
-LEF of the top must equal release 1.0's, and the tiles' views are the same.
-The LEF's obstructions cover whole routing layers over the core rather than
-following the routed shapes, and ``make views`` compares the two LEFs.
-The top's Liberty models (SS, TT, FF), SDC, netlists, SPEF and GDS are
-rebuilt from the ECO database. The scan chain on ``scan_in[35]`` grows from
-95 to 223 flops.
+Release 1.1 was built as an ECO on the routed top of release 1.0 (commit
+2c562af, run r14): the patched netlist's changed cones were copied into the
+routed database with every start cell kept in place, the 128 mask flops were
+hung on small root buffers two tree stages above their nearest start flops and
+joined the AXI-domain chain on ``scan_in[35]`` (95 to 223 flops), and the
+top's LEF stayed equal to release 1.0's. Its sign-off configuration compared
+the result with the start layout and bounded the added cells (878), the moved
+cells (0) and the rerouted nets (2,031 of 43,996). From release 1.2 on, the
+masks are part of ``rtl/`` and the top is built through the whole flow.
