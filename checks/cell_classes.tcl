@@ -3,7 +3,6 @@ set_thread_count $::env(THREADS)
 set report $::env(REPORT)
 set counts_file $::env(COUNTS)
 set unclassified_limit 0.1          ;# percent of the level's cells without fill
-set eco [expr {[info exists ::env(START_CLASSES)] && $::env(START_CLASSES) ne ""}]
 
 proc fail {message} {
     puts "cell-classes $::level: FAIL, $message"
@@ -14,9 +13,13 @@ proc fail {message} {
 set inputs [list $::env(DB) $::env(SYNTH)]
 if {$level eq "top"} {
     lappend inputs $::env(TILE_COUNTS)
-}
-if {$eco} {
-    lappend inputs $::env(START_CLASSES)
+    foreach bound {HOLD_LIMIT CELL_LIMIT} {
+        if {![info exists ::env($bound)] || ![string is integer -strict $::env($bound)]} {
+            fail "no whole-design bound $bound"
+        }
+    }
+    set hold_limit $::env(HOLD_LIMIT)
+    set cell_limit $::env(CELL_LIMIT)
 }
 foreach input $inputs {
     if {![file exists $input]} {
@@ -40,28 +43,6 @@ while {[gets $channel line] >= 0} {
 close $channel
 if {![dict size $synthesized]} {
     fail "no instances in $::env(SYNTH)"
-}
-
-# START LAYOUT
-# An ECO layout is judged beside the run on its start layout. A cell that the
-# start layout holds keeps the class of that run, whatever its name, and only
-# the other cells can be ECO cells. The list has one line a cell: name, class
-# and master.
-set start_class [dict create]
-set start_cell [dict create]
-if {$eco} {
-    set channel [open $::env(START_CLASSES)]
-    foreach line [split [read $channel] \n] {
-        if {[llength $line] == 3} {
-            lassign $line name class cell
-            dict set start_class $name $class
-            dict set start_cell $name $cell
-        }
-    }
-    close $channel
-    if {![dict size $start_class]} {
-        fail "no cells in $::env(START_CLASSES)"
-    }
 }
 
 # MASTERS
@@ -142,55 +123,10 @@ set classes {
     tiles       "tiles"
     unclassified "unclassified"
 }
-set eco_classes {
-    eco_flops     "ECO registers"
-    eco_cone      "ECO cone cells"
-    eco_taps      "ECO tap buffers"
-    eco_ties      "ECO ties"
-    eco_clock     "ECO clock buffers"
-    eco_hold      "ECO hold buffers"
-    eco_setup     "ECO setup repair"
-    eco_repeaters "ECO repeaters, repair_design"
-}
-if {$eco} {
-    set classes [concat [lrange $classes 0 end-2] $eco_classes [lrange $classes end-1 end]]
-}
 foreach {key label} $classes {
     set count($key) 0
     set area($key) 0.0
 }
-
-# ECO cells by the names that the ECO's edit and the router's repair give
-# them. The new registers keep their synthesized names.
-proc eco_class {name cell master} {
-    set buffer [is_buffer $cell]
-    if {[$master isSequential]} {
-        return [expr {[dict exists $::synthesized $name] ? "eco_flops" : "unclassified"}]
-    }
-    if {[regexp {^eco_cell_\d+$} $name]} {
-        return eco_cone
-    }
-    if {[regexp {^eco_tap_\d+$} $name] && $buffer} {
-        return eco_taps
-    }
-    if {[regexp {^eco_tie_\d+$} $name] && ([$master getType] in {CORE_TIEHIGH CORE_TIELOW} || [string match TIE* $cell])} {
-        return eco_ties
-    }
-    if {[regexp {^eco_(clkbuf|clkroot)_\d+$} $name] && $buffer} {
-        return eco_clock
-    }
-    if {[regexp {^(hold|eco_hold_)\d+$} $name] && $buffer} {
-        return eco_hold
-    }
-    if {([regexp {^rebuffer\d+$} $name] && $buffer) || [regexp {^(remap|split)\d+$} $name] || [regexp {^eco_cell_\d+_\d+$} $name]} {
-        return eco_setup
-    }
-    if {[regexp {^(load_slew|max_length|max_cap|fanout|wire)\d+$} $name] && $buffer} {
-        return eco_repeaters
-    }
-    return unclassified
-}
-
 set scan_swapped 0
 set scan_area 0.0
 set kept [dict create]
@@ -201,20 +137,7 @@ foreach entry $placed {
     set cell [$master getName]
     set type [$master getType]
     set class unclassified
-    if {$eco} {
-        if {[dict exists $start_class $name]} {
-            set class [dict get $start_class $name]
-        } else {
-            set class [eco_class $name $cell $master]
-        }
-        if {$class eq "eco_flops"} {
-            set before [dict get $synthesized $name]
-            if {[string match SDF* $cell] && ![string match SDF* $before]} {
-                incr scan_swapped
-                set scan_area [expr {$scan_area + [master_area $master] - [master_area [$db findMaster $before]]}]
-            }
-        }
-    } elseif {[$master isBlock]} {
+    if {[$master isBlock]} {
         set class tiles
     } elseif {[dict exists $synthesized $name]} {
         dict set kept $name 1
@@ -268,24 +191,10 @@ foreach entry $placed {
 
 set removed 0
 set removed_area 0.0
-if {$eco} {
-    set start_cells 0
-    dict for {name class} $start_class {
-        if {$class eq "tiles"} {
-            continue
-        }
-        incr start_cells
-        if {![dict exists $class_of $name]} {
-            incr removed
-            set removed_area [expr {$removed_area + [master_area [$db findMaster [dict get $start_cell $name]]]}]
-        }
-    }
-} else {
-    dict for {name cell} $synthesized {
-        if {![dict exists $kept $name] && ![[$db findMaster $cell] isBlock]} {
-            incr removed
-            set removed_area [expr {$removed_area + [master_area [$db findMaster $cell]]}]
-        }
+dict for {name cell} $synthesized {
+    if {![dict exists $kept $name] && ![[$db findMaster $cell] isBlock]} {
+        incr removed
+        set removed_area [expr {$removed_area + [master_area [$db findMaster $cell]]}]
     }
 }
 
@@ -343,16 +252,8 @@ proc class_of_inst {inst} {
     }
     return ""
 }
-set pass_classes {flops gates logic hold setup placer repeaters ports}
-set root_classes {hold setup placer repeaters ports}
-set other_classes {hold setup ports}
-if {$eco} {
-    lappend pass_classes eco_cone eco_taps eco_hold eco_setup eco_repeaters
-    lappend root_classes eco_taps eco_hold eco_setup eco_repeaters
-    lappend other_classes eco_taps eco_hold eco_setup eco_repeaters
-}
 proc passes {inst} {
-    expr {[is_buffer [[$inst getMaster] getName]] && [class_of_inst $inst] in $::pass_classes}
+    expr {[is_buffer [[$inst getMaster] getName]] && [class_of_inst $inst] in {flops gates logic hold setup placer repeaters ports}}
 }
 set root_of_net [dict create]
 proc root_of {net} {
@@ -398,7 +299,7 @@ proc root_stem {name} {
 set roots [dict create]
 foreach entry $placed {
     lassign $entry inst name master
-    if {[dict get $class_of $name] in $root_classes && [is_buffer [$master getName]]} {
+    if {[dict get $class_of $name] in {hold setup placer repeaters ports} && [is_buffer [$master getName]]} {
         set net [input_net $inst]
         if {$net ne "NULL"} {
             dict set roots [root_of $net] 1
@@ -466,7 +367,7 @@ foreach root [dict keys $roots] {
                 dict incr tree_cells [$master getName]
                 dict incr tree_kinds $class
                 dict incr tree_kinds [threshold [$master getName]]
-            } elseif {$class in $other_classes} {
+            } elseif {$class in {hold setup ports}} {
                 incr others
             }
             lappend queue [output_net $inst]
@@ -547,17 +448,10 @@ puts $channel [format "%-36s %8d" "cells without fill and taps" $without_taps]
 puts $channel [format "%-36s %8d %11.1f" "fill" $fill_cells $fill_area]
 puts $channel [format "%-36s %8d" "all instances" [expr {$cells + $fill_cells + $count(tiles)}]]
 puts $channel ""
-if {$eco} {
-    puts $channel "start layout: [expr {$start_cells - $removed}] of its $start_cells cells without fill kept with the classes\
-        of its own run, $removed taken out by the ECO ([format %.1f $removed_area] um2)"
-    puts $channel "scan swap: $scan_swapped ECO registers on scan flops under their synthesized names,\
-        [format %+.1f $scan_area] um2 over their synthesized cells"
-} else {
-    puts $channel "synthesized cells kept: [expr {$count(flops) + $count(gates) + $count(logic)}] of $synth_cells,\
-        $removed no longer in the layout ([format %.1f $removed_area] um2), taken out by setup repair or the scan stitch"
-    puts $channel "scan swap: $scan_swapped synthesized flops on scan flops under their own names,\
-        [format %+.1f $scan_area] um2 over their synthesized cells; the stitch adds nets only"
-}
+puts $channel "synthesized cells kept: [expr {$count(flops) + $count(gates) + $count(logic)}] of $synth_cells,\
+    $removed no longer in the layout ([format %.1f $removed_area] um2), taken out by setup repair or the scan stitch"
+puts $channel "scan swap: $scan_swapped synthesized flops on scan flops under their own names,\
+    [format %+.1f $scan_area] um2 over their synthesized cells; the stitch adds nets only"
 puts $channel "placer's buffers: rebufferN below index $port_first, the first port buffer"
 puts $channel "unclassified: $count(unclassified) ([format %.3f $unclassified_share]%, limit $unclassified_limit%)"
 foreach name [lrange $unclassified_names 0 19] {
@@ -567,11 +461,7 @@ foreach name [lrange $unclassified_names 0 19] {
 puts $channel ""
 puts $channel "REPEATER TREES"
 puts $channel "Added buffers by the cell or port that drives their tree. Repeaters are those of"
-if {$eco} {
-    puts $channel "repair_design and timing-driven placement, others those of setup, hold and port repair and the ECO's."
-} else {
-    puts $channel "repair_design and timing-driven placement, others those of setup, hold and port repair."
-}
+puts $channel "repair_design and timing-driven placement, others those of setup, hold and port repair."
 puts $channel [format "%-56s %6s %9s %7s %10s %9s %6s" driver roots repeaters others "wire um" "reach um" "all tiles"]
 set ranked [lsort -integer -decreasing -index 1 [lmap {stem figures} $groups { list $stem [dict get $figures repeaters] }]]
 foreach item [lrange $ranked 0 24] {
@@ -620,17 +510,6 @@ foreach {key label} $classes {
 puts $channel [list fill $fill_cells $fill_area]
 close $channel
 
-# CLASS LIST
-# For a run on an ECO of this layout.
-if {[info exists ::env(CLASS_LIST)] && $::env(CLASS_LIST) ne ""} {
-    set channel [open $::env(CLASS_LIST) w]
-    foreach entry $placed {
-        lassign $entry inst name master
-        puts $channel [list $name [dict get $class_of $name] [$master getName]]
-    }
-    close $channel
-}
-
 # WHOLE DESIGN
 # At the top, the eight tiles count with the figures of the tile's own run.
 if {$level eq "top"} {
@@ -642,12 +521,6 @@ if {$level eq "top"} {
         }
     }
     close $channel
-    if {$eco} {
-        # The tiles are those of the start layout and hold no ECO cell.
-        foreach {key label} $eco_classes {
-            dict set tile_figures $key {0 0.0}
-        }
-    }
     foreach key [concat synthesized [dict keys $classes] fill] {
         if {![dict exists $tile_figures $key]} {
             fail "no $key row in $::env(TILE_COUNTS)"
@@ -689,16 +562,34 @@ if {$level eq "top"} {
     set design_cells [expr {8 * [dict get $totals all_tile] + [dict get $totals all_top]}]
     set design_bare [expr {8 * [dict get $totals bare_tile] + [dict get $totals bare_top]}]
     set design_synth [expr {8 * [lindex [dict get $tile_figures synthesized] 0] + $synth_cells}]
+    set design_hold [expr {8 * [lindex [dict get $tile_figures hold] 0] + $count(hold)}]
+    puts $channel ""
+    puts $channel "hold buffers in the design: $design_hold (limit $hold_limit)"
+    puts $channel "cells without fill and taps in the design: $design_bare (limit $cell_limit)"
     close $channel
 }
 
 # SUMMARY
-set verdict [expr {$unclassified_share > $unclassified_limit ? "FAIL" : "PASS"}]
+set over {}
+if {$unclassified_share > $unclassified_limit} {
+    lappend over "unclassified cells"
+}
 set summary "$cells cells without fill ($without_taps without taps) from $synth_cells synthesized,\
     unclassified $count(unclassified)"
 if {$level eq "top"} {
-    append summary ", design $design_cells ($design_bare without taps) from $design_synth synthesized"
+    if {$design_hold > $hold_limit} {
+        lappend over "hold buffers"
+    }
+    if {$design_bare > $cell_limit} {
+        lappend over "cells without taps"
+    }
+    append summary ", design $design_cells ($design_bare without taps, limit $cell_limit) from $design_synth synthesized"
+    append summary ", $design_hold hold buffers in the design (limit $hold_limit)"
     append summary ", $broadcast_repeaters repeaters on trees to all tiles"
+}
+set verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
+if {[llength $over]} {
+    set summary "[join $over { and }] over the limit, $summary"
 }
 puts "cell-classes $level: $verdict, $summary, see $report"
 if {$verdict ne "PASS"} {

@@ -20,25 +20,23 @@ run_check = mkdir -p "$$(dirname $(2))"; $(3) > $(2) 2>&1 || status=1; \
 
 check_level = $(if $(filter tile top,$(LEVEL)),,$(error LEVEL must be tile or top))
 
-.PHONY: check-floorplan check-slvt scan-shift four-state flat-timing flat-timing-trial ir-maps ir-maps-trial ir-pictures checks-bad
+.PHONY: check-floorplan check-slvt scan-shift four-state flat-timing flat-timing-trial ir-maps ir-maps-redraw ir-maps-trial \
+	ir-pictures checks-bad
 
 # FLOORPLAN AND SCAN
-# The placed database, and the routed one as well where it exists. The
-# release sets the rule for the top's AXI-domain chain: 1.1 allows the mask
-# registers of its ECO on it.
+# The placed database, and the routed one as well where it exists.
 FLOORPLAN_DB ?= $(LEVEL_DIR)/place.odb
 FLOORPLAN_ROUTED ?= $(firstword $(wildcard $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/route.odb))
 FLOORPLAN_CONFIG ?= flow/$(LEVEL)/config.tcl
 FLOORPLAN_SYNTH ?= $(LEVEL_DIR)/synth/gtl_$(LEVEL).v
-FLOORPLAN_RELEASE ?= 1.0
 
 check-floorplan:
 	$(check_level)
 	@status=0; \
 	for db in $(FLOORPLAN_DB) $(FLOORPLAN_ROUTED); do \
 	    $(call run_check,check-floorplan,$(CHECKS)/$(LEVEL)/floorplan.$$(basename $$db).log,\
-	        LEVEL=$(LEVEL) RELEASE=$(FLOORPLAN_RELEASE) DB=$$db CONFIG=$(FLOORPLAN_CONFIG) SYNTH=$(FLOORPLAN_SYNTH) \
-	        THREADS=$(CHECK_THREADS) REPORT=$(CHECKS)/$(LEVEL)/floorplan.$$(basename $$db).rpt $(PNR) checks/floorplan.tcl); \
+	        LEVEL=$(LEVEL) DB=$$db CONFIG=$(FLOORPLAN_CONFIG) SYNTH=$(FLOORPLAN_SYNTH) THREADS=$(CHECK_THREADS) \
+	        REPORT=$(CHECKS)/$(LEVEL)/floorplan.$$(basename $$db).rpt $(PNR) checks/floorplan.tcl); \
 	done; \
 	exit $$status
 
@@ -150,8 +148,15 @@ IR_TILE_LIB ?= $(TILE)/views/gtl_tile.TT.lib
 IR_FROM_NS ?= 20000
 IR_LENGTH_NS ?= 1663.2
 IR_DIR ?= $(CHECKS)/ir
+# The top's share, in percent at stress power, of the 2.4% allowed at a tile's cells.
+IR_TOP_LIMIT = 2.0
 IR_INPUTS = $(IR_TILE_DB) $(IR_TOP_DB) $(IR_TILE_NETLIST) $(IR_TOP_NETLIST) $(IR_TILE_SPEF) $(IR_TOP_SPEF) $(IR_TILE_LIB)
 IR_SCOPE = activity_top_tb/bench/dut
+
+# Maps and limits from the solver output in a folder.
+ir_maps_draw = python3 checks/ir_maps.py --folder $(1) --top-limit $(IR_TOP_LIMIT) > $(1)/maps.log 2>&1; status=$$?; \
+	grep "^ir-maps" $(1)/maps.log || { echo "ir-maps: FAIL, no maps, see $(1)/maps.log"; exit 1; }; \
+	exit $$status
 
 ir-maps:
 	@missing="$(filter-out $(wildcard $(IR_INPUTS)),$(IR_INPUTS))"; \
@@ -168,9 +173,12 @@ ir-maps:
 	    FROM_NS=$(IR_FROM_NS) LENGTH_NS=$(IR_LENGTH_NS) TILE_LIB=$(IR_TILE_LIB) TILE_POWER=$(IR_DIR)/tile_power.txt FOLDER=$(IR_DIR) THREADS=$(CHECK_THREADS) \
 	    $(PNR) checks/ir_map.tcl > $(IR_DIR)/top.log 2>&1 \
 	    || { echo "ir-maps: FAIL, the top's analysis stopped, see $(IR_DIR)/top.log"; exit 1; }; \
-	python3 checks/ir_maps.py --folder $(IR_DIR) > $(IR_DIR)/maps.log 2>&1; status=$$?; \
-	grep "^ir-maps" $(IR_DIR)/maps.log || { echo "ir-maps: FAIL, no maps, see $(IR_DIR)/maps.log"; exit 1; }; \
-	exit $$status
+	$(call ir_maps_draw,$(IR_DIR))
+
+# The maps and limits again from the solver output in IR_DIR, without a new
+# activity run or solve.
+ir-maps-redraw:
+	@$(call ir_maps_draw,$(IR_DIR))
 
 # Before routing: the placed databases at one activity on every net, to try
 # the analysis and the maps. It is no sign-off figure.
@@ -186,7 +194,7 @@ ir-maps-trial:
 	    TILE_POWER=$(IR_TRIAL_DIR)/tile_power.txt FOLDER=$(IR_TRIAL_DIR) THREADS=$(CHECK_THREADS) \
 	    $(PNR) checks/ir_map.tcl > $(IR_TRIAL_DIR)/top.log 2>&1 \
 	    || { echo "ir-maps: FAIL, the top's analysis stopped, see $(IR_TRIAL_DIR)/top.log"; exit 1; }; \
-	python3 checks/ir_maps.py --folder $(IR_TRIAL_DIR) --trial "placed, activity $(IR_TRIAL_ACTIVITY) on every net" \
+	python3 checks/ir_maps.py --folder $(IR_TRIAL_DIR) --top-limit $(IR_TOP_LIMIT) --trial "placed, activity $(IR_TRIAL_ACTIVITY) on every net" \
 	    > $(IR_TRIAL_DIR)/maps.log 2>&1; status=$$?; \
 	grep "^ir-maps" $(IR_TRIAL_DIR)/maps.log || { echo "ir-maps: FAIL, no maps, see $(IR_TRIAL_DIR)/maps.log"; exit 1; }; \
 	exit $$status
@@ -218,12 +226,19 @@ ir-pictures:
 
 # BAD INPUTS
 # Every check once on a broken copy of its input, where it must fail.
+# Each tile's counts get an eighth of a whole-design bound more, so that the
+# design crosses it on any build. The extra hold buffers replace as many
+# synthesized gates, to leave the cell count as it was. The top's own cells
+# get three times their drop in a copy of the last ir-maps solve (made first
+# when missing), with the tiles' rows kept as they were.
 CHECK_BAD = $(CHECKS)/bad
 BAD_TILE_NETLIST ?= $(call newest_stage_file,$(TILE),v)
+BAD_IR_DIR = $(CHECK_BAD)/ir_top_scaled
+BAD_IR_FILES = tile.outline top.outline tile_places.txt tile.masters top.masters tile_power.txt top_power.txt \
+	$(foreach tile,0 1 2 3 4 5 6 7,tile_$(tile).VDD.csv tile_$(tile).VSS.csv)
 BAD_RUNS = \
 	"check-floorplan LEVEL=tile FLOORPLAN_DB=$(CHECK_BAD)/gtl_tile.faults.odb FLOORPLAN_ROUTED= FLOORPLAN_CONFIG=$(CHECK_BAD)/tile_config.tcl FLOORPLAN_SYNTH=$(TILE)/place.v" \
 	"check-floorplan LEVEL=top FLOORPLAN_DB=$(CHECK_BAD)/gtl_top.faults.odb FLOORPLAN_ROUTED=" \
-	"check-floorplan LEVEL=top FLOORPLAN_DB=$(CHECK_BAD)/gtl_top_eco.faults.odb FLOORPLAN_ROUTED= FLOORPLAN_RELEASE=1.1" \
 	"check-slvt LEVEL=tile SLVT_DB=$(CHECK_BAD)/gtl_tile.slvt.odb" \
 	"scan-shift LEVEL=tile SCAN_NETLIST=$(CHECK_BAD)/gtl_tile.swapped.v" \
 	"four-state LEVEL=tile FOUR_STATE_NETLIST=$(CHECK_BAD)/gtl_tile.reset_cut.v" \
@@ -231,8 +246,10 @@ BAD_RUNS = \
 	"flat-timing-trial FLAT_SDC=$(CHECK_BAD)/gtl_top.fast.sdc" \
 	"ir-maps IR_TOP_DB=$(CHECK_BAD)/gtl_top.missing.odb" \
 	"ir-maps-trial IR_TRIAL_ACTIVITY=2.0" \
+	"ir-maps-redraw IR_DIR=$(BAD_IR_DIR)" \
 	"cell-classes CLASSES_TOP_SYNTH=$(TILE)/synth/gtl_tile.v" \
-	"cell-classes CLASSES_TOP_DB=$(CHECK_BAD)/gtl_top_eco.faults.odb CLASSES_TOP_SYNTH=$(ECO)/synth/gtl_top.v" \
+	"cell-classes CLASSES_TILE_COUNTS=$(CHECK_BAD)/tile.more_hold.counts" \
+	"cell-classes CLASSES_TILE_COUNTS=$(CHECK_BAD)/tile.more_cells.counts" \
 	"hold-paths HOLD_TOP_SDC=$(CHECK_BAD)/gtl_top.hold30.sdc"
 
 checks-bad:
@@ -243,8 +260,6 @@ checks-bad:
 	done; \
 	MODE=top DB=$(TOP)/place.odb OUT=$(CHECK_BAD)/gtl_top.faults.odb THREADS=$(CHECK_THREADS) \
 	    $(PNR) checks/break_layout.tcl > $(CHECK_BAD)/break_top.log 2>&1 || exit 1; \
-	MODE=eco DB=$(ECO_TOP)/final.odb OUT=$(CHECK_BAD)/gtl_top_eco.faults.odb THREADS=$(CHECK_THREADS) \
-	    $(PNR) checks/break_layout.tcl > $(CHECK_BAD)/break_eco.log 2>&1 || exit 1; \
 	sed -e 's/^set utilization 0.52/set utilization 0.60/' -e 's/^set aspect 1.6 /set aspect 1.3 /' \
 	    -e 's/^set signal_layers M2-M6/set signal_layers M2-M7/' flow/tile/config.tcl > $(CHECK_BAD)/tile_config.tcl; \
 	python3 checks/break_netlist.py $(BAD_TILE_NETLIST) $(CHECK_BAD)/gtl_tile.swapped.v --swap-scan-inputs 100 3000 > /dev/null; \
@@ -253,6 +268,28 @@ checks-bad:
 	sed 's/^set period 831.6$$/set period 600.0/' constraints/gtl_top.func.sdc > $(CHECK_BAD)/gtl_top.fast.sdc; \
 	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 30 /' constraints/gtl_top.func.sdc > $(CHECK_BAD)/gtl_top.hold30.sdc; \
 	grep -q 'hold 30 ' $(CHECK_BAD)/gtl_top.hold30.sdc || exit 1; \
+	LEVEL=tile DB=$(CLASSES_TILE_DB) SYNTH=$(CLASSES_TILE_SYNTH) REPORT=$(CHECK_BAD)/tile_classes.rpt \
+	    COUNTS=$(CHECK_BAD)/tile.counts THREADS=$(CHECK_THREADS) \
+	    $(PNR) checks/cell_classes.tcl > $(CHECK_BAD)/tile_classes.log 2>&1 \
+	    || { echo "checks-bad: no tile counts, see $(CHECK_BAD)/tile_classes.log"; exit 1; }; \
+	added=$$(( $(CLASSES_HOLD_LIMIT) / 8 + 1 )); \
+	awk -v added=$$added '$$1 == "hold" {$$2 += added} $$1 == "logic" {$$2 -= added} {print}' \
+	    $(CHECK_BAD)/tile.counts > $(CHECK_BAD)/tile.more_hold.counts; \
+	added=$$(( $(CLASSES_CELL_LIMIT) / 8 + 1 )); \
+	awk -v added=$$added '$$1 == "repeaters" {$$2 += added} {print}' \
+	    $(CHECK_BAD)/tile.counts > $(CHECK_BAD)/tile.more_cells.counts; \
+	test -f $(IR_DIR)/top.VSS.csv || $(MAKE) --no-print-directory ir-maps > $(CHECK_BAD)/ir_maps.log 2>&1; \
+	rm -rf $(BAD_IR_DIR) && mkdir -p $(BAD_IR_DIR); \
+	for file in $(BAD_IR_FILES); do \
+	    test -f $(IR_DIR)/$$file || { echo "checks-bad: no solver output $(IR_DIR)/$$file"; exit 1; }; \
+	    ln -s $(abspath $(IR_DIR))/$$file $(BAD_IR_DIR)/$$file; \
+	done; \
+	for rail in VDD VSS; do \
+	    awk -F, -v OFS=, -v rail=$$rail 'NR == 1 && $$6 != "Voltage" {exit 1} \
+	        NR > 1 && $$1 !~ /^u_tile_[0-7]$$/ {$$6 = sprintf("%.6f", rail == "VDD" ? 0.70 - 3 * (0.70 - $$6) : 3 * $$6)} {print}' \
+	        $(IR_DIR)/top.$$rail.csv > $(BAD_IR_DIR)/top.$$rail.csv \
+	        || { echo "checks-bad: no solver output $(IR_DIR)/top.$$rail.csv"; exit 1; }; \
+	done; \
 	total=0; caught=0; \
 	for run in $(BAD_RUNS); do \
 	    total=$$((total + 1)); \
@@ -269,19 +306,18 @@ checks-bad:
 # CELL CLASSES
 # The final databases' cells by the step that added them, beside the
 # synthesized netlists. The top's run takes the tile's counts for the whole
-# design. Any other top layout is taken for an ECO on release 1.0's final
-# layout, which is classified first: its cells keep their classes there, and
-# the other cells must carry the ECO's names.
+# design, whose hold buffers and cells are bounded.
 CLASSES_TILE_DB ?= $(TILE)/final.odb
 CLASSES_TOP_DB ?= $(TOP)/final.odb
 CLASSES_TILE_SYNTH ?= $(TILE)/synth/gtl_tile.v
 CLASSES_TOP_SYNTH ?= $(TOP)/synth/gtl_top.v
-CLASSES_START_DB ?= $(if $(filter $(TOP)/final.odb,$(CLASSES_TOP_DB)),,$(TOP)/final.odb)
-CLASSES_START_SYNTH ?= $(TOP)/synth/gtl_top.v
 CLASSES_DIR = $(CHECKS)/cells
-CLASSES_INPUTS = $(CLASSES_TILE_DB) $(CLASSES_TOP_DB) $(CLASSES_TILE_SYNTH) $(CLASSES_TOP_SYNTH) \
-	$(if $(CLASSES_START_DB),$(CLASSES_START_DB) $(CLASSES_START_SYNTH))
-CLASSES_RUNS = tile $(if $(CLASSES_START_DB),start) top
+CLASSES_TILE_COUNTS ?= $(CLASSES_DIR)/tile.counts
+CLASSES_INPUTS = $(CLASSES_TILE_DB) $(CLASSES_TOP_DB) $(CLASSES_TILE_SYNTH) $(CLASSES_TOP_SYNTH)
+# Hold buffers in the design, under half of release 1.1's 19,940, for area and power.
+CLASSES_HOLD_LIMIT = 9000
+# Cells without taps and fill in the design, about 4% under release 1.1's 297,508.
+CLASSES_CELL_LIMIT = 285000
 
 .PHONY: cell-classes hold-paths
 
@@ -293,18 +329,14 @@ cell-classes:
 	LEVEL=tile DB=$(CLASSES_TILE_DB) SYNTH=$(CLASSES_TILE_SYNTH) REPORT=$(CLASSES_DIR)/tile.rpt \
 	    COUNTS=$(CLASSES_DIR)/tile.counts THREADS=$(CHECK_THREADS) \
 	    $(PNR) checks/cell_classes.tcl > $(CLASSES_DIR)/tile.log 2>&1 || status=1; \
-	$(if $(CLASSES_START_DB),LEVEL=top DB=$(CLASSES_START_DB) SYNTH=$(CLASSES_START_SYNTH) REPORT=$(CLASSES_DIR)/start.rpt \
-	    COUNTS=$(CLASSES_DIR)/start.counts TILE_COUNTS=$(CLASSES_DIR)/tile.counts CLASS_LIST=$(CLASSES_DIR)/start.classes \
-	    THREADS=$(CHECK_THREADS) $(PNR) checks/cell_classes.tcl > $(CLASSES_DIR)/start.log 2>&1 || status=1;) \
 	LEVEL=top DB=$(CLASSES_TOP_DB) SYNTH=$(CLASSES_TOP_SYNTH) REPORT=$(CLASSES_DIR)/top.rpt \
-	    COUNTS=$(CLASSES_DIR)/top.counts TILE_COUNTS=$(CLASSES_DIR)/tile.counts THREADS=$(CHECK_THREADS) \
-	    $(if $(CLASSES_START_DB),START_CLASSES=$(CLASSES_DIR)/start.classes) \
+	    COUNTS=$(CLASSES_DIR)/top.counts TILE_COUNTS=$(CLASSES_TILE_COUNTS) HOLD_LIMIT=$(CLASSES_HOLD_LIMIT) \
+	    CELL_LIMIT=$(CLASSES_CELL_LIMIT) THREADS=$(CHECK_THREADS) \
 	    $(PNR) checks/cell_classes.tcl > $(CLASSES_DIR)/top.log 2>&1 || status=1; \
-	for run in $(CLASSES_RUNS); do \
-	    level=$${run/start/top}; \
-	    grep -q "^cell-classes $$level: PASS" $(CLASSES_DIR)/$$run.log || status=1; \
-	    line=$$(grep -h "^cell-classes $$level: " $(CLASSES_DIR)/$$run.log | sed "s/^cell-classes $$level/$$run/; s/, see .*//"); \
-	    result="$$result$${result:+; }$${line:-$$run: stopped, see $(CLASSES_DIR)/$$run.log}"; \
+	for level in tile top; do \
+	    grep -q "^cell-classes $$level: PASS" $(CLASSES_DIR)/$$level.log || status=1; \
+	    line=$$(grep -h "^cell-classes $$level: " $(CLASSES_DIR)/$$level.log | sed 's/^cell-classes //; s/, see .*//'); \
+	    result="$$result$${result:+; }$${line:-$$level: stopped, see $(CLASSES_DIR)/$$level.log}"; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "cell-classes: PASS ($$result)"; else echo "cell-classes: FAIL ($$result)"; fi; \
 	exit $$status

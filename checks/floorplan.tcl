@@ -1,9 +1,5 @@
 source flow/asap7.tcl
 set level $::env(LEVEL)
-set release $::env(RELEASE)
-if {$release ni {1.0 1.1}} {
-    error "RELEASE is '$release', not 1.0 or 1.1"
-}
 source $::env(CONFIG)
 set_thread_count $::env(THREADS)
 read_db $::env(DB)
@@ -412,17 +408,8 @@ proc clock_root {iterm} {
     return ""
 }
 
-# Release 1.1 puts its FINOR_MASK and VETO_MASK registers (on clk) into the
-# AXI-domain chain as one run just ahead of the chain's last flop.
-set mask_count 128
-proc is_mask_flop {inst} {
-    regexp {^u_config_bus\.(finor|veto)_mask\[\d+\]} [string map {\\ {}} [$inst getName]]
-}
-
 set chained [dict create]
 set lengths {}
-set chain_flops [dict create]
-set chain_domains [dict create]
 if {$level eq "tile"} {
     set own_chains {}
     for {set index 0} {$index < $chain_count} {incr index} {
@@ -468,19 +455,16 @@ foreach index $own_chains {
         fault "chain $index ends on synchronizer flop [$last getName]"
     }
     if {$level eq "top"} {
-        set roots [lmap flop $result {clock_root [$flop findITerm CLK]}]
-        dict set chain_flops $index $result
-        dict set chain_domains $index $roots
         set domains [dict create]
-        foreach root $roots {
-            dict incr domains $root
+        foreach flop $result {
+            dict incr domains [clock_root [$flop findITerm CLK]]
         }
         if {[dict exists $domains ""]} {
             fault "chain $index has [dict get $domains {}] flops with no clock from a port"
         }
         if {[dict exists $domains s_axi_aclk]} {
             lappend axi_chains $index
-            if {$release eq "1.0" && [dict size $domains] > 1} {
+            if {[dict size $domains] > 1} {
                 fault "chain $index mixes the clock domains: $domains"
             }
         }
@@ -499,69 +483,14 @@ foreach inst $synchronizers {
     }
 }
 
-# AXI-DOMAIN CHAIN
+# TILES
 if {$level eq "top"} {
     if {[llength $axi_chains] != 1} {
-        set own [expr {$release eq "1.0" ? " of their own" : ""}]
-        fault "the AXI-domain flops are on chains '$axi_chains', not on one chain$own"
+        fault "the AXI-domain flops are on chains '$axi_chains', not on one chain of their own"
     } else {
         figure "AXI-domain chain: $axi_chains"
     }
-}
 
-# Release 1.1 allows the mask registers on that chain beside its AXI-domain
-# flops, and no other flop. Every mask register must be there.
-if {$level eq "top" && $release eq "1.1"} {
-    set masks 0
-    foreach inst $scan_flops {
-        incr masks [is_mask_flop $inst]
-    }
-    if {$masks != $mask_count} {
-        fault "$masks mask registers are scan flops, not $mask_count"
-    }
-    set axi_chain [expr {[llength $axi_chains] == 1 ? [lindex $axi_chains 0] : ""}]
-    dict for {index flops} $chain_flops {
-        set places [lsearch -all [lmap flop $flops {is_mask_flop $flop}] 1]
-        if {$index ne $axi_chain} {
-            if {[llength $places]} {
-                fault "chain $index holds [llength $places] mask registers, off the AXI-domain chain"
-            }
-            continue
-        }
-        set others {}
-        foreach flop $flops root [dict get $chain_domains $index] {
-            if {$root ne "s_axi_aclk" && ![is_mask_flop $flop]} {
-                lappend others [$flop getName]
-            }
-        }
-        if {[llength $others]} {
-            fault "chain $index holds [llength $others] flops that are neither AXI-domain flops nor mask registers (first [lindex $others 0])"
-        }
-
-        # One run whose last flop is the one before the chain's last.
-        set length [llength $flops]
-        set runs 0
-        set previous -2
-        foreach place $places {
-            if {$place != $previous + 1} {
-                incr runs
-            }
-            set previous $place
-        }
-        if {![llength $places]} {
-            fault "chain $index holds no mask register"
-        } elseif {$runs > 1} {
-            fault "chain $index holds its [llength $places] mask registers in $runs runs, not in one"
-        } elseif {$previous != $length - 2} {
-            fault "chain $index ends its mask registers at flop [expr {$previous + 1}] of $length, not just ahead of its last flop"
-        } else {
-            figure "mask registers on chain $index: flops [expr {[lindex $places 0] + 1}] to [expr {$previous + 1}] of $length"
-        }
-    }
-}
-
-# TILES
-if {$level eq "top"} {
     # Tile chains pass the top on repeaters only.
     for {set tile 0} {$tile < 8} {incr tile} {
         for {set chain 0} {$chain < 4} {incr chain} {

@@ -322,6 +322,7 @@ def main():
     parser.add_argument("--supply", type=float, default=0.70)
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--limit", type=float, default=3.0)
+    parser.add_argument("--top-limit", type=float, required=True)  # the top's own cells, at stress power
     # The tiles' maps run to the tile's share of the limit (0.4% at stress
     # power), so that their pattern shows.
     parser.add_argument("--tile-scale", type=float, default=0.5)
@@ -366,9 +367,10 @@ def main():
             if missing:
                 raise CheckError(f"top.{rail}.csv has no voltage at {', '.join(missing)}")
             own = [(inst, x, y, percent(rail, volts)) for inst, x, y, volts in top if inst not in places]
-            if own:
-                inst, x, y, worst = max(own, key=lambda point: point[3])
-                top_worst[rail] = (worst, inst, master(top_masters, inst), x, y, region(x, y, places))
+            if not own:
+                raise CheckError(f"top.{rail}.csv has no voltage at the top's own cells")
+            inst, x, y, worst = max(own, key=lambda point: point[3])
+            top_worst[rail] = (worst, inst, master(top_masters, inst), x, y, region(x, y, places))
             del top
 
             die = Map(*die_size, step=1.0, zoom=2)
@@ -403,10 +405,9 @@ def main():
             die.marks.append(worst["die_at"])
             captions = [f"{rail} at {arguments.scale}x stress power: top share plus, in a tile, its own drop",
                         f"worst in a tile {worst['total']:.2f}% ({worst['tile']})"]
-            if rail in top_worst:
-                value, _, _, x, y, place = top_worst[rail]
-                die.marks.append((x, y))
-                captions.append(f"worst top cell {value:.2f}% at ({x:.1f}, {y:.1f}), {place}")
+            value, _, _, x, y, place = top_worst[rail]
+            die.marks.append((x, y))
+            captions.append(f"worst top cell {value:.2f}% at ({x:.1f}, {y:.1f}), {place}")
             if arguments.trial:
                 captions.append(f"trial: {arguments.trial}")
             die.render(os.path.join(folder, f"die.{rail}.png"), 0.0, arguments.limit, captions)
@@ -443,20 +444,31 @@ def main():
                      f"{'%.2f, %.2f' % result['die_at']:18s}  {result['inst']} ({result['master']})")
     lines.append("")
     for rail in RAILS:
-        if rail in top_worst:
-            value, inst, cell, x, y, place = top_worst[rail]
-            lines.append(f"{rail} top's own cells: {value:.2f}% ({value / arguments.scale:.2f}% at stress power) "
-                         f"at {inst} ({cell}) at {x:.2f}, {y:.2f} um, in the {place}")
+        value, inst, cell, x, y, place = top_worst[rail]
+        lines.append(f"{rail} top's own cells: {value:.2f}% ({value / arguments.scale:.2f}% at stress power) "
+                     f"at {inst} ({cell}) at {x:.2f}, {y:.2f} um, in the {place}")
     with open(os.path.join(folder, "tiles.txt"), "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
 
+    # The top's own cells are judged at stress power, the tiles at the scaled power.
     worst = max(results, key=lambda result: result["total"])
+    top_rail = max(RAILS, key=lambda rail: top_worst[rail][0])
+    top_value, top_inst, _, _, _, top_place = top_worst[top_rail]
+    top_stress = top_value / arguments.scale
     summary = (f"worst {worst['total']:.2f}% in {worst['tile']} on {worst['rail']} ({worst['top']:.2f}% top, "
-               f"{worst['own']:.2f}% tile) at {arguments.scale}x power, limit {arguments.limit}%")
+               f"{worst['own']:.2f}% tile) at {arguments.scale}x power, limit {arguments.limit}%; "
+               f"top's own cells {top_stress:.2f}% at stress power at {top_inst} on {top_rail} "
+               f"in the {top_place}, limit {arguments.top_limit}%")
+    faults = []
     over = [result for result in results if result["total"] > arguments.limit]
     if over:
-        print(f"{name}: FAIL, {len(over)} tile rails over the limit, {summary}")
+        faults.append(f"{len(over)} tile rails over the limit")
+    top_over = [rail for rail in RAILS if top_worst[rail][0] / arguments.scale > arguments.top_limit]
+    if top_over:
+        faults.append(f"the top's own cells over their limit on {' and '.join(top_over)}")
+    if faults:
+        print(f"{name}: FAIL, {', '.join(faults)}, {summary}")
         return 1
     print(f"{name}: PASS, {summary}")
     return 0
