@@ -25,6 +25,7 @@ r11      ECO trials, 1.1         abb5868  -11.1     -19.1     -19.2      n/a    
 r12      clean 1.1, top FAIL     e138cff  +8.3      0         -18.3      0         0    5,592
 r13      ECO rework, 1.1         3354b26  +21.1     0         +3.8       0         0    5,538
 r14      clean 1.1, PASS         2c562af  +21.1     0         +3.8       0         0    5,538
+r15      folded 1.1, own checks  6995684  +15.8     0         +10.1      0         n/a  n/a
 =======  ======================  =======  ========  ========  =========  ========  ===  ==========
 
 Runs r01 to r03 B used flow scripts that were committed later, in 6c8167e, and
@@ -48,3 +49,7 @@ d2, which ``make eco`` rebuilt at 3354b26 (the figures went into
 ``signoff.csv`` in 95d5b8c), and its record tables the trials. Run r14 is ``make signoff`` on a
 fresh clone for release 1.1, whose row gives the ECO top
 (``r14_release_1_1.rst``).
+
+Run r15 is the folded RTL of release 1.1 through the whole flow of release
+1.0, with the project's own checks and no sign-off; its slack is flat timing's
+(``r15_folded_flow.rst``).
