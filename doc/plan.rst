@@ -297,3 +297,130 @@ top's LEF stayed equal to release 1.0's. Its sign-off configuration compared
 the result with the start layout and bounded the added cells (878), the moved
 cells (0) and the rerouted nets (2,031 of 43,996). From release 1.2 on, the
 masks are part of ``rtl/`` and the top is built through the whole flow.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new stepping of release 1.1 in which every layer is drawn
+again. The function, the interface, the top's pins and pin order, the die and
+the tile outline stay those of release 1.1, so the top's LEF must equal
+release 1.1's. We use the stepping to take back the overhead that the layout
+of release 1.1 carries over its logic. The figures below are those of run
+r14 (release 1.1) and run r15 (its RTL through release 1.0's flow).
+
+* 297,508 cells without taps and fill against 235,462 synthesized. Of these,
+  19,940 are hold buffers, 1,504 of each tile's 2,290 on scan hops, and
+  30,648 are repeaters, 5,224 of the top's on the object broadcast.
+* 72.60 mW at the stress workload: 62.85 mW in the eight tiles at their own
+  bench's power (7.857 mW each) and 9.75 mW in the top's own cells, 3.27 mW
+  of that in the clock.
+* The top's drop at stress power is 1.88% of its 2.0% share, at two of its
+  own clock buffers in the west and east margins outside the tile columns,
+  where our own solver reads 2.09%.
+
+Targets
+~~~~~~~
+
+==============================================  =====================  ==============================
+figure                                          release 1.1 (r14)      release 1.2
+==============================================  =====================  ==============================
+stress power (sign-off ``power_mw``)            72.60 mW               at most 69.0 mW
+hold buffers, whole design                      19,940                 at most 9,000
+cells without taps and fill, whole design       297,508                at most 285,000
+top's own cells, drop at stress power           1.88% (2.09% own)      at most 2.0% in both solvers
+setup at SS, each level                         +21.1 ps               at least +16.6 ps (2%)
+hold at FF, each level                          +3.8 ps                positive
+==============================================  =====================  ==============================
+
+Everything that release 1.1 meets stays met. Power and setup are goals in the
+sign-off configurations, and the hold buffers, the cells and the top's drop
+in our own solver are bounds of ``cell-classes`` and ``ir-maps``.
+
+Masks in the RTL
+~~~~~~~~~~~~~~~~
+
+The patches of release 1.1 are applied to ``rtl/``, the model and the vector
+generator, and the ECO build is retired. The mask registers become ordinary
+``clk`` flops, placed beside the final-OR by the placer and stitched with the
+other core flops, so the AXI-domain chain on ``scan_in[35]`` is back to 95
+flops and its own clock domain. The three core-domain chains of the top grow
+by the 128 mask flops.
+
+Scan hops
+~~~~~~~~~
+
+A scan hop joins a flop's QN to its neighbour's SI with a few microns of wire.
+Its hold check at FF has the 8 ps uncertainty and the flow's 15 ps margin
+(10 ps at the top) against the flop's clock-to-output, so the skew between
+the two clock pins decides it. The chains are stitched by location after
+global placement, before the tree exists, and a sweep of eight rows crosses
+many leaf nets. Where the capturing flop's leaf is later than the launching
+flop's, the hop needs a hold buffer. We stitch the chains again once the tree
+is built and before hold repair:
+
+* The flops are ordered along the tree, one leaf net at a time, so that most
+  hops stay inside one leaf, where the two clock pins differ by a few
+  picoseconds.
+* Between branches of a net, later branches come first, so that a hop
+  crosses from a later clock to an earlier one, which adds to its hold slack.
+* Each chain takes an equal run of that order and keeps its ``scan_in`` and
+  ``scan_out`` pins. The chain ends at its ``scan_out`` pin, and the buffers
+  of the old hops are removed.
+
+We expect most of the 1,504 scan-hop hold buffers of a tile to go, and most
+of the top's, which takes the design to about 8,000 hold buffers.
+
+Object broadcast
+~~~~~~~~~~~~~~~~
+
+Every object bit left one register in the north strip and reached eight tile
+pins up to 519 um away in one cycle: 5,224 repeaters on 256 nets. The
+broadcast register now has one copy for each tile column, each holding the
+word and its valid and type bits. Tile ``k`` takes the copy of column
+``k % 4``. Each flop of a copy is held above the pin that it drives on its
+column's north tile, so its wires are a short drop to the north tile and
+about 90 um to the south tile. The long wire is now the one from the input
+register, west of the tiles, to the four copies, which has a whole cycle and
+fewer loads. The copies capture from the same input register on the same
+edge, so every port keeps its cycle behaviour and the latency is unchanged.
+Each copy stores the word inverted, since the kit's scan flop has only an
+inverted output, which then drives the tile pins without an inverter.
+
+The copies add three times 259 flops and three clock gates. In release 1.1
+the broadcast register's clock gate opens in the three word cycles of a
+crossing, so the copies' clock costs little beside the repeaters that they
+save.
+
+Grid margins
+~~~~~~~~~~~~
+
+The west and east margins outside the tile columns hold the readout edge
+registers and their clock buffers, and release 1.1 fed them from one side
+only, through one pair of M5 and of M7 straps. Moving the clock buffers out
+would leave the readout edge registers at the end of long clock wires, so we
+strap the margins instead: each margin gets a second M5 and M7 pair next to
+the tiles' halo. The straps lie inside the core, under the M8 and M9 straps
+of the bump array, and do not change the top's LEF.
+
+Tile power
+~~~~~~~~~~
+
+Of the tile's 7.857 mW, 1.27 mW is the readout pass-through: the ``ro_in``
+port buffers (0.62 mW), the readout stage (0.45 mW) and the output buffers
+(0.20 mW). The port buffering of release 1.0 let the placer slide the
+buffer along the straight net, so a large buffer drove most of the tile's
+width. Each ``ro_in`` port now gets the smallest buffer that meets the
+port's budget, held at its port, and the readout register is held midway
+between its two ports, so the port buffer and the register each drive half
+the width without repeaters. Fewer scan-hop hold buffers take part of the
+0.43 mW of hold buffers too. We expect about 0.4 mW less a tile, 3.2 mW in
+all, and some 0.5 mW less at the top from the broadcast repeaters.
+
+Sign-off and views
+~~~~~~~~~~~~~~~~~~
+
+``signoff/gtl_top.toml`` signs off the top through the whole flow, with no
+``[frozen]`` table, and both configurations carry the goals above. The
+chains, the top's netlists, Liberty, SDC, SPEF and GDS, and the tile's views
+are new. The pins, the outline, the LEF, the grid's pins and the bumps are
+release 1.1's, and ``make views`` compares the top's LEF with release 1.1's.
