@@ -60,7 +60,8 @@ check-slvt:
 	exit $$status
 
 # SCAN SHIFT
-# The chain lengths to expect are those that the stitch step logged.
+# The chain lengths to expect are those that the last stitch step logged,
+# which is the restitch along the clock tree.
 SCAN_NETLIST ?= $(call newest_stage_file,$(LEVEL_DIR),v)
 SCAN_TILE_NETLIST ?= $(call newest_stage_file,$(TILE),v)
 SCAN_TOP_LOG ?= $(TOP)/logs/place.log
@@ -70,7 +71,7 @@ scan-shift:
 	@status=0; \
 	$(call run_check,scan-shift,$(CHECKS)/$(LEVEL)/scan_shift.log,\
 	    python3 checks/scan_shift.py --level $(LEVEL) --netlist $(SCAN_NETLIST) --tile-netlist $(SCAN_TILE_NETLIST) \
-	    --tile-log $(TILE)/logs/place.log --top-log $(SCAN_TOP_LOG) \
+	    --tile-log $(TILE)/logs/cts.log --top-log $(SCAN_TOP_LOG) \
 	    --folder $(CHECKS)/$(LEVEL)/scan_shift --sim "$(GATE_SIM)"); \
 	exit $$status
 

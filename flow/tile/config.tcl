@@ -44,6 +44,7 @@ set chain_sweep_height 2.16         ;# eight rows a sweep
 
 # PLACEMENT
 set place_density 0.62
+set readout_port_buffer BUFx2_ASAP7_75t_R
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -56,6 +57,10 @@ set port_skew_bar 30.0              ;# 5% of the period or 30 ps, the lower
 # TIMING REPAIR
 set hold_margin 15.0                ;# routing takes about 5 ps, flat timing 4 to 6 more
 set route_slack_floor -17.0         ;# 2% of the period at global route
+
+# The delay cells are freed for hold repair alone. A north input needs about
+# 25 ps at FF against the mean clock arrival, one delay cell or three buffers.
+set hold_cells {HB*xp67_ASAP7_75t_R}
 
 # ROUTING
 set signal_layers M2-M6

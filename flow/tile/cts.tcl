@@ -18,10 +18,50 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 read_built_sdc $flow_sdc $build_dir/logs/cts.sdc.built.log
 estimate_parasitics -placement
 
+# SCAN CHAINS
+# The chains of placement are cut and ordered again along the tree, ahead of
+# hold repair. A hop within one leaf net, or from a later branch to an
+# earlier one, then meets hold with the flop's own clock-to-output delay.
+source flow/scan.tcl
+set block [ord::get_db_block]
+
+set ends {}
+set flops {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [chain_members $block $chain] head members
+    lappend ends [list $head [chain_tail $block $chain]]
+    lappend flops {*}$members
+}
+
+# Each chain takes a run of the whole tree order, and is ordered again so
+# that it ends next to its scan_out pin.
+set tree_order [clock_order::order $flops "" ""]
+set per_chain [expr {int(ceil([llength $tree_order] / double($chain_count)))}]
+set shared_hops 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lrange $tree_order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set pin [lindex [[$block findBTerm scan_out\[$chain\]] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set order [clock_order::order $members $x $y]
+    lassign [lindex $ends $chain] head tail
+    restitch_chain $block $chain $head $tail $order
+    incr shared_hops [leaf_hops $order]
+    lassign [lindex $order end] last last_x last_y
+    puts [format "scan chain %d ends %.1f um from its scan_out pin" $chain \
+        [ord::dbu_to_microns [expr {abs($last_x - $x) + abs($last_y - $y)}]]]
+}
+puts "scan order: $shared_hops of [expr {[llength $flops] - $chain_count}] hops within one leaf net"
+puts "scan order: [remove_dead_repeaters $block] repeaters of the old hops removed"
+estimate_parasitics -placement
+
 # REPAIR
 repair_design
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts.legal.rpt
 

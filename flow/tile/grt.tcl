@@ -19,7 +19,9 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt.congestion.final.rpt
 check_placement -verbose -report_file_name $report_dir/grt.legal.rpt
