@@ -349,72 +349,112 @@ by the 128 mask flops.
 Scan hops
 ~~~~~~~~~
 
-A scan hop joins a flop's QN to its neighbour's SI with a few microns of wire.
-Its hold check at FF has the 8 ps uncertainty and the flow's 15 ps margin
-(10 ps at the top) against the flop's clock-to-output, so the skew between
-the two clock pins decides it. The chains are stitched by location after
-global placement, before the tree exists, and a sweep of eight rows crosses
-many leaf nets. Where the capturing flop's leaf is later than the launching
-flop's, the hop needs a hold buffer. We stitch the chains again once the tree
-is built and before hold repair:
+A scan hop joins a flop's QN to its neighbour's SI with a few microns of
+wire. The SI hold constraint of SDFHx1 at FF lies between -7 and +2 ps, so a
+hop within one leaf net passes on the flop's clock-to-output (30 to 40 ps)
+alone. A hop between leaf nets is timed with the launch clock early and the
+capture clock late, and the derate pessimism is given back only down to the
+point where the two clock paths part, usually the root buffer. In the tile
+of run r14 the 1,805 hops within one leaf net took 7 hold buffers, and the
+4,446 hops between leaf nets took 1,500. A typical one read capture 12.6 ps
+after launch at FF with 4.1 ps given back, against 8 ps of uncertainty and
+the flow's 15 ps margin. The chains were stitched by location after global
+placement, before the tree existed, so a sweep of eight rows crosses many
+leaf nets.
 
-* The flops are ordered along the tree, one leaf net at a time, so that most
-  hops stay inside one leaf, where the two clock pins differ by a few
-  picoseconds.
-* Between branches of a net, later branches come first, so that a hop
-  crosses from a later clock to an earlier one, which adds to its hold slack.
-* Each chain takes an equal run of that order and keeps its ``scan_in`` and
-  ``scan_out`` pins. The chain ends at its ``scan_out`` pin, and the buffers
-  of the old hops are removed.
+Both levels now stitch their chains again once the tree is built and before
+hold repair. Each chain keeps its ``scan_in`` and ``scan_out`` pins and
+ports, its QN-to-SI inversion and its length, and the old hops' buffers are
+removed.
 
-We expect most of the 1,504 scan-hop hold buffers of a tile to go, and most
-of the top's, which takes the design to about 8,000 hold buffers.
+* In the tile the flops are ordered along the tree. A net's branches are
+  taken from the latest mean arrival to the earliest in 5 ps steps, and by
+  distance within a step, and the flops of one leaf net follow a short path.
+  The order is cut into four runs of 1,564, 1,564, 1,564 and 1,563 flops,
+  each ending at its ``scan_out`` pin.
+* At the top each chain is ordered again within its own flops, so the AXI
+  chain stays on ``axi_clk`` with its 95 flops, and the three core chains keep
+  their bands. The leaves are taken by falling clock arrival at FF, with
+  leaves within 5 ps of each other taken as one, so that a hop into another
+  leaf goes to a flop clocked no later.
+
+In the tile 6,001 of 6,251 hops then stay within one leaf net, and 15 hold
+cells remain on scan hops. At the top the scan-hop hold buffers fall from 570
+to 33. The remaining hold cells sit on ports whose minimum input delay is 0
+at the mean clock arrival, and hold repair may use the kit's HB delay cells,
+which replace two or three buffers with one cell.
 
 Object broadcast
 ~~~~~~~~~~~~~~~~
 
-Every object bit left one register in the north strip and reached eight tile
-pins up to 519 um away in one cycle: 5,224 repeaters on 256 nets. The
-broadcast register now has one copy for each tile column, each holding the
-word and its valid and type bits. Tile ``k`` takes the copy of column
-``k % 4``. Each flop of a copy is held above the pin that it drives on its
-column's north tile, so its wires are a short drop to the north tile and
-about 90 um to the south tile. The long wire is now the one from the input
-register, west of the tiles, to the four copies, which has a whole cycle and
-fewer loads. The copies capture from the same input register on the same
-edge, so every port keeps its cycle behaviour and the latency is unchanged.
-Each copy stores the word inverted, since the kit's scan flop has only an
-inverted output, which then drives the tile pins without an inverter.
+Every object bit leaves one register in the north strip and reaches eight
+tile pins in one cycle. Nets that end on a tile pin need sharp edges, so the
+router buffers them densely, and the 256 trees held 5,224 repeaters in run
+r15. The register stood at 40% of the die width, because the same cycle also
+carries the link checker's compare (``since_start_q`` to the word select) and
+the wire from the input registers at the west edge. Further east that path
+missed by 62 ps at global route, and at 40% the farthest tile pin is 519 um
+away.
 
-The copies add three times 259 flops and three clock gates. In release 1.1
-the broadcast register's clock gate opens in the three word cycles of a
-crossing, so the copies' clock costs little beside the repeaters that they
-save.
+We first tried one copy of the broadcast register for each tile column, each
+held above its column's pins. The trees to the tiles fell to about 4,000
+repeaters, but the wire moved into a 450 um trunk from the input register to
+the copies, 777 more flops toggled, and the select net to 1,024 gates drew
+0.8 mW. The top came out at 9.75 mW against 9.29 mW without copies, with
+more cells, and the three core chains grew to 2,063 flops. Copies for each
+half of the die were worse still. We keep one register.
+
+Instead the word select is registered. ``accepted_q`` is formed a cycle early
+from the object ports and the link checker's next state, and equals
+``word_accepted`` in every cycle:
+
+* ``input_valid_q`` takes ``obj_valid``, and ``input_type_q`` takes
+  ``obj_type`` whenever ``obj_valid`` is 1, so the next cycle's word types are
+  this cycle's port values.
+* ``since_start_q``, ``jet_cycle_q`` and ``muon_cycle_q`` take
+  ``since_start_next``, ``start`` and ``jet_cycle_q``, which are the terms
+  that ``accepted_next`` reads for the start, jet and muon cases.
+* Reset clears ``accepted_q`` and ``input_valid_q`` together, so both are 0
+  in the first cycle after reset.
+
+The register then leaves a register for its select, and is held in the middle
+of the strip (50% of the die width), where its trees to the tiles are
+shortest. It stores the word inverted, since the kit's scan flop has only an
+inverted output, which then drives the tile pins without an inverter. Every
+port keeps its cycle behaviour and the latency is unchanged. The top bench
+judges it.
 
 Grid margins
 ~~~~~~~~~~~~
 
-The west and east margins outside the tile columns hold the readout edge
-registers and their clock buffers, and release 1.1 fed them from one side
-only, through one pair of M5 and of M7 straps. Moving the clock buffers out
-would leave the readout edge registers at the end of long clock wires, so we
-strap the margins instead: each margin gets a second M5 and M7 pair next to
-the tiles' halo. The straps lie inside the core, under the M8 and M9 straps
-of the bump array, and do not change the top's LEF.
+The west and east margins outside the tile columns hold the 768 readout edge
+flops, which are clocked in every cycle, and their clock leaves. Each margin
+had one pair of M5 straps and one pair of M7 straps, fed from one side. On
+the folded build sign-off read 1.34% (VDD) and 1.39% (VSS) in the west margin
+and 1.25% and 1.26% in the east margin, against 0.77% and 0.88% elsewhere in
+the top, with 0.22 mA in the M5 strap next to the worst point. Moving the
+clock buffers out of the margins would put their leaves up to 90 um from the
+flops that they clock, so we strap the margins instead. Each margin gets a
+second M5 pair and a second M7 pair next to the tiles' halo, and the west
+margin, where the grid's own M7 pair then gives way, one more M7 pair one
+pair width in from the core's edge. The straps lie inside the core, under the
+bump array's M8 and M9 straps, and leave the top's LEF unchanged.
 
 Tile power
 ~~~~~~~~~~
 
 Of the tile's 7.857 mW, 1.27 mW is the readout pass-through: the ``ro_in``
-port buffers (0.62 mW), the readout stage (0.45 mW) and the output buffers
-(0.20 mW). The port buffering of release 1.0 let the placer slide the
-buffer along the straight net, so a large buffer drove most of the tile's
-width. Each ``ro_in`` port now gets the smallest buffer that meets the
-port's budget, held at its port, and the readout register is held midway
-between its two ports, so the port buffer and the register each drive half
-the width without repeaters. Fewer scan-hop hold buffers take part of the
-0.43 mW of hold buffers too. We expect about 0.4 mW less a tile, 3.2 mW in
-all, and some 0.5 mW less at the top from the broadcast repeaters.
+port buffers (0.62 mW), the readout register (0.45 mW) and the output
+buffers (0.20 mW). A readout bit must cross the whole tile, so its wire
+cannot get shorter, and most of the port buffers' power is that wire's
+switching. Release 1.1's port buffering let a large buffer drive the whole
+width to a register at the east end. Each ``ro_in`` port now gets a BUFx2,
+which meets the port's half-period budget, started at its port, and the
+readout register starts midway, so the port buffer and the register each
+drive half the width without repeaters. Both are fixed after detailed
+placement. A port buffer left free slid east along its straight net, which
+moved part of the wire's power into the neighbouring tile, outside the
+tile's count and its channel budget, so that was not taken.
 
 Sign-off and views
 ~~~~~~~~~~~~~~~~~~
