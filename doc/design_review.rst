@@ -10,6 +10,9 @@ top testbench, and ``top11`` the top testbench of release 1.1. Rows DR-23 to
 DR-26 come from a second review of the plan, rows DR-27 to DR-30 from a
 reading of the signed-off design before hand-off, and rows DR-31 to DR-45 from
 a review of the release 1.1 interface text and ECO plan, before the patch.
+Rows DR-46 to DR-51 come from a review of the release 1.2 plan before its
+layout changes, rows DR-52 to DR-59 from a review of that plan as revised
+after its trials, and DR-60 gives the reason for release 1.2's one RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +248,78 @@ a review of the release 1.1 interface text and ECO plan, before the patch.
      - minor
      - The plan gives the places of the cells that they connect to and the placement rule.
      - The ECO layout picture of run r12.
+   * - DR-46
+     - Release 1.2 plan: 72.60 - 8 x 0.4 - 0.5 mW closes the 69.0 mW goal with 0.10 mW, and leaves out the 777 flops, three clock gates and long trunk of the broadcast copies.
+     - moderate
+     - The copies were built and cost 0.46 mW more at the top than one register (trial T8 against the folded build), so they were dropped. The power goal is judged on sign-off's measured figure, not on the estimate.
+     - Sign-off ``power`` and ``goals`` of the top (release run).
+   * - DR-47
+     - A broadcast copy held above its tile's pin turns 1,036 object inputs into hold paths of a few microns, which the tile's own budget, with no minimum input delay, does not see.
+     - moderate
+     - No copies. The single register's trees reach the tiles through repeaters, and every path into a tile pin is timed for hold at the top against the tile's Liberty view, whose hold arcs carry the tile's clock tree.
+     - Sign-off ``slack`` of the top at FF, ``flat-timing`` at FF and ``hold-paths`` (release run).
+   * - DR-48
+     - "Most" of the scan-hop hold buffers is not enough: 9,000 hold buffers need 80% of the 13,652 that could go, and the cell bound then asks H <= 6,652 + R of hold buffers H and removed repeaters R.
+     - moderate
+     - The counts were measured before the layout changes landed: 552 hold cells a tile (15 on scan hops) and 877 at the top, 5,293 in the design, with 29,915 cells a tile and 42,541 at the top (281,861 in all).
+     - ``cell-classes``, which bounds both (release run).
+   * - DR-49
+     - Ordering branches by the arrival at their driving net does not order their sinks, because the tree pays a later node back with a shorter leaf, so a hop between leaves can still land on a later clock.
+     - moderate
+     - The tile orders branches by the mean arrival of the flops under them, in 5 ps steps, and keeps most hops within one leaf net (6,001 of 6,251). The top takes leaves by the falling arrival of their flops at FF. Hold repair pads the hops that still need it, and they are counted.
+     - The ``scan order`` lines of the tree stage's log, and ``cell-classes`` (15 hold cells on tile scan hops, 33 at the top).
+   * - DR-50
+     - The top's core chains would grow by 905 flops with the copies, not by the 128 mask flops, about 302 a chain and 20% more shift time.
+     - minor
+     - No copies. The core chains hold 1,804, 1,804 and 1,804 flops and the AXI chain 95. The integration notes give the lengths and the shift time.
+     - ``check-floorplan`` and ``scan-shift`` at the top.
+   * - DR-51
+     - Equal runs of one tree order over the top's four chains would put core flops on the AXI chain and mix the clocks.
+     - minor
+     - The top orders each chain again within its own flops, so the AXI chain keeps its 95 ``axi_clk`` flops.
+     - ``check-floorplan`` at the top (the AXI-domain flops on one chain of their own) and ``scan-shift``.
+   * - DR-52
+     - The plan put the westmost broadcast register 519 um from a tile pin, which a register at 40% of a 525.744 um die cannot be.
+     - minor
+     - The register's flops were spread over a 240 um band from x = 92 to 328 um (run r15), and 519 um is the Manhattan reach of the westmost. The plan says so.
+     - ``cell-classes`` (reach of the trees to all tiles).
+   * - DR-53
+     - The scan-hop hold buffers of a tile were given as 1,504 and as 7 + 1,500.
+     - minor
+     - The two counts come from different readings of run r14 (the buffers on a scan hop, and the buffers by the kind of hop). The plan gives about 1,500.
+     - None needed.
+   * - DR-54
+     - Top leaves within 5 ps of each other are taken as one, so a hop between two such leaves can still go to a flop clocked up to 5 ps later, and a chain of such groups further.
+     - minor
+     - Hold repair pads such hops after the restitch, and they are counted: 33 hold buffers remain on the top's scan hops, against 570 before.
+     - Sign-off ``slack`` at FF in shift mode, and ``cell-classes``.
+   * - DR-55
+     - A BUFx2 into a flop with only an inverted output inverts the readout bit, so an inverter must follow the register, and it drives the east half of the tile unfixed.
+     - minor
+     - The inverter is placed by the placer beside the register's load. Fixing it midway as well (trial T15) cost 0.12 mW a tile, so it was not done. The readout latency and polarity are unchanged.
+     - ``tile:workload`` and the readout checks of the tile bench, and sign-off ``equiv`` and ``rtl`` of the tile.
+   * - DR-56
+     - The plan's 9.75 mW stood for both release 1.1's top and the copy trial, and the 9.29 mW build was not named.
+     - minor
+     - The plan names the run behind each figure.
+     - None needed.
+   * - DR-57
+     - The counted savings of hold buffers fall 35 to 59 cells short of the 12,508 that the 285,000-cell bound needs.
+     - minor
+     - The tile's cells fell further than its hold buffers (31,927 to 29,915), since the readout buffers need no repeaters. The bound is judged on the built design.
+     - ``cell-classes`` (release run).
+   * - DR-58
+     - ``accepted_q`` can differ from ``word_accepted`` before the first clock edge and in the capture cycle after a scan load.
+     - minor
+     - The plan claims equality from the first edge on, which ``make test`` proves by k-induction from any start state. A scan load is no functional state.
+     - ``make test-proof``, and ``make test-proof-bad``, which fails on a select without its jet term.
+   * - DR-59
+     - The tile's die is 1.577:1, not the 1.6:1 of the requirements.
+     - minor
+     - Known since release 1.0: the die is rounded to the track grid (1.728 x 0.54 um steps) around a core of 1.59:1, which the floorplan check holds within 0.03 of 1.6. Release 1.2 keeps the outline.
+     - ``check-floorplan`` (aspect 1.59 of the core).
+   * - DR-60
+     - Moving the object broadcast register east of 40% of the die width missed setup by 62 ps, because one cycle carried the link checker's compare, the word select and the wire from the west edge.
+     - moderate
+     - The word select is registered a cycle early (``accepted_q``), which keeps every port's cycle behaviour, and the register is held in the middle of the strip.
+     - ``top`` bench (all runs), ``make test-proof``, sign-off ``slack`` of the top.

@@ -309,7 +309,7 @@ of release 1.1 carries over its logic. The figures below are those of run
 r14 (release 1.1) and run r15 (its RTL through release 1.0's flow).
 
 * 297,508 cells without taps and fill against 235,462 synthesized. Of these,
-  19,940 are hold buffers, 1,504 of each tile's 2,290 on scan hops, and
+  19,940 are hold buffers, about 1,500 of each tile's 2,290 on scan hops, and
   30,648 are repeaters, 5,224 of the top's on the object broadcast.
 * 72.60 mW at the stress workload: 62.85 mW in the eight tiles at their own
   bench's power (7.857 mW each) and 9.75 mW in the top's own cells, 3.27 mW
@@ -390,32 +390,42 @@ Object broadcast
 Every object bit leaves one register in the north strip and reaches eight
 tile pins in one cycle. Nets that end on a tile pin need sharp edges, so the
 router buffers them densely, and the 256 trees held 5,224 repeaters in run
-r15. The register stood at 40% of the die width, because the same cycle also
-carries the link checker's compare (``since_start_q`` to the word select) and
-the wire from the input registers at the west edge. Further east that path
-missed by 62 ps at global route, and at 40% the farthest tile pin is 519 um
-away.
+r15. The register was held at 40% of the die width through global placement,
+because the same cycle also carries the link checker's compare
+(``since_start_q`` to the word select) and the wire from the input registers
+at the west edge. Further east that path missed by 62 ps at global route.
+Its flops are spread over a band 240 um wide around that point (in run r15
+from x = 92 to 328 um), so the westmost reach 519 um to their farthest tile
+pin (Manhattan, as ``cell-classes`` measures it).
 
 We first tried one copy of the broadcast register for each tile column, each
 held above its column's pins. The trees to the tiles fell to about 4,000
 repeaters, but the wire moved into a 450 um trunk from the input register to
 the copies, 777 more flops toggled, and the select net to 1,024 gates drew
 0.8 mW. The top came out at 9.75 mW against 9.29 mW without copies, with
-more cells, and the three core chains grew to 2,063 flops. Copies for each
-half of the die were worse still. We keep one register.
+more cells, and the three core chains grew to 2,063 flops (trials T7 and
+T8 against the folded build of run r15, whose top drew 9.29 mW in sign-off's
+power check with the tiles left out). Copies for each half of the die were
+worse still. We keep one register.
 
 Instead the word select is registered. ``accepted_q`` is formed a cycle early
 from the object ports and the link checker's next state, and equals
-``word_accepted`` in every cycle:
+``word_accepted`` in every cycle after the first clock edge, whatever the
+state before it:
 
 * ``input_valid_q`` takes ``obj_valid``, and ``input_type_q`` takes
-  ``obj_type`` whenever ``obj_valid`` is 1, so the next cycle's word types are
-  this cycle's port values.
+  ``obj_type`` whenever ``obj_valid`` is 1. When ``obj_valid`` is 0 the next
+  cycle has no valid word, and both selects are 0.
 * ``since_start_q``, ``jet_cycle_q`` and ``muon_cycle_q`` take
   ``since_start_next``, ``start`` and ``jet_cycle_q``, which are the terms
   that ``accepted_next`` reads for the start, jet and muon cases.
 * Reset clears ``accepted_q`` and ``input_valid_q`` together, so both are 0
   in the first cycle after reset.
+
+``make test`` proves this by k-induction (``tests/proofs``), and the proof
+fails on a copy whose select leaves out the jet term. A scan load can leave
+the two unequal in the capture cycle that follows it, which is no functional
+state.
 
 The register then leaves a register for its select, and is held in the middle
 of the strip (50% of the die width), where its trees to the tiles are
@@ -452,7 +462,9 @@ width to a register at the east end. Each ``ro_in`` port now gets a BUFx2,
 which meets the port's half-period budget, started at its port, and the
 readout register starts midway, so the port buffer and the register each
 drive half the width without repeaters. Both are fixed after detailed
-placement. A port buffer left free slid east along its straight net, which
+placement. The flop has only an inverted output, so an inverter follows it,
+and the placer places that inverter. A port buffer left free slid east along
+its straight net, which
 moved part of the wire's power into the neighbouring tile, outside the
 tile's count and its channel budget, so that was not taken.
 
