@@ -235,7 +235,7 @@ CI = build/ci
 SIGNOFF_JOBS ?= 8
 
 .PHONY: test test-model test-vectors test-bench test-mutants test-early ci signoff
-test: test-model test-vectors test-bench
+test: test-model test-vectors test-bench test-proof
 
 test-model:
 	python3 -m pytest -q model
@@ -249,6 +249,34 @@ test-vectors:
 test-bench:
 	signoff run signoff/gtl_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/bench_tile
 	signoff run signoff/gtl_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/bench_top
+
+# The registered word select of the object broadcast register equals the
+# combinational select that it replaces, in every cycle after the first edge,
+# by k-induction. The broken copy drops the jet term from the select and must
+# fail.
+PROOFS = build/proofs
+
+.PHONY: test-proof test-proof-bad
+test-proof:
+	rm -rf $(PROOFS)/accepted_select
+	sby -f tests/proofs/accepted_select.sby -d $(PROOFS)/accepted_select > /dev/null 2>&1 || true
+	@if grep -q '^PASS' $(PROOFS)/accepted_select/status 2>/dev/null; then \
+	    echo "test-proof accepted_select: PASS, proved by k-induction"; \
+	else \
+	    echo "test-proof accepted_select: FAIL, see $(PROOFS)/accepted_select/logfile.txt"; exit 1; \
+	fi
+
+test-proof-bad:
+	rm -rf $(PROOFS)/bad && mkdir -p $(PROOFS)/bad/rtl
+	sed 's/|| (start \&\& (obj_type == TYPE_JET))//' rtl/gtl_object_input.sv > $(PROOFS)/bad/rtl/gtl_object_input.sv
+	! cmp -s rtl/gtl_object_input.sv $(PROOFS)/bad/rtl/gtl_object_input.sv
+	sed 's|^rtl/gtl_object_input.sv$$|$(PROOFS)/bad/rtl/gtl_object_input.sv|' tests/proofs/accepted_select.sby > $(PROOFS)/bad/accepted_select.sby
+	sby -f $(PROOFS)/bad/accepted_select.sby -d $(PROOFS)/bad/run > /dev/null 2>&1 || true
+	@if grep -q '^FAIL' $(PROOFS)/bad/run/status 2>/dev/null; then \
+	    echo "test-proof-bad: PASS, the select without its jet term fails the proof"; \
+	else \
+	    echo "test-proof-bad: FAIL, the broken select was not caught, see $(PROOFS)/bad/run/logfile.txt"; exit 1; \
+	fi
 
 .PHONY: test-mutants-tile test-mutants-top ci-mutants
 test-mutants: test-mutants-tile test-mutants-top

@@ -79,19 +79,48 @@ module gtl_object_input
   assign word_accepted = start || jet_accepted || muon_accepted;
   assign crossing_cycle = start || jet_cycle_q || muon_cycle_q;
 
+  logic [4:0] since_start_next;
+
+  always_comb begin
+    if (start) begin
+      since_start_next = 5'd1;
+    end else if (since_start_q != START_SPACING) begin
+      since_start_next = since_start_q + 5'd1;
+    end else begin
+      since_start_next = since_start_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       since_start_q <= START_SPACING;
       jet_cycle_q <= 1'b0;
       muon_cycle_q <= 1'b0;
     end else begin
-      if (start) begin
-        since_start_q <= 5'd1;
-      end else if (since_start_q != START_SPACING) begin
-        since_start_q <= since_start_q + 5'd1;
-      end
+      since_start_q <= since_start_next;
       jet_cycle_q <= start;
       muon_cycle_q <= jet_cycle_q;
+    end
+  end
+
+  // WORD SELECT
+  // accepted_q equals word_accepted in every cycle. It is worked out a cycle
+  // early from the object ports and the link checker's next state, so that
+  // the select leaves a register. The broadcast register can then sit in the
+  // middle of the strip, away from the input registers, where its trees to
+  // the tiles are shortest.
+  logic accepted_next;
+  logic accepted_q;
+
+  assign accepted_next = obj_valid && (((obj_type == TYPE_EGAMMA) && (since_start_next == START_SPACING))
+                                       || (start && (obj_type == TYPE_JET))
+                                       || (jet_cycle_q && (obj_type == TYPE_MUON)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_q <= 1'b0;
+    end else begin
+      accepted_q <= accepted_next;
     end
   end
 
@@ -102,7 +131,10 @@ module gtl_object_input
   // BROADCAST REGISTER
   // A missing jet or muon word goes out as an all-zero word, so that the tiles
   // see eight empty candidates. Between crossings the gate holds the word.
-  logic broadcast_clk;
+  // The register holds the word inverted: the kit's flops have an inverted
+  // output only, which then drives the tiles without an inverter.
+  logic         broadcast_clk;
+  logic [255:0] broadcast_data_n;
 
   gtl_clock_gate u_broadcast_gate (
     .clk       (clk),
@@ -121,8 +153,10 @@ module gtl_object_input
 
   always_ff @(posedge broadcast_clk) begin
     broadcast_type <= {muon_cycle_q, jet_cycle_q};
-    broadcast_data <= word_accepted ? input_data_q : 256'd0;
+    broadcast_data_n <= ~(accepted_q ? input_data_q : 256'd0);
   end
+
+  assign broadcast_data = ~broadcast_data_n;
 
   // CROSSING EVENTS
   always_ff @(posedge clk) begin
