@@ -151,7 +151,7 @@ $(TOP)/reports/place.timing.rpt: $(TOP)/place.odb $(TOP_SETUP) flow/report.tcl f
 $(TOP)/reports/place.png: $(TOP)/place.odb flow/picture.tcl
 	BLOCK_LEFS=$(TILE)/views/gtl_tile.lef DEF=$(TOP)/place.def IMAGE=$@ $(PICTURE) 2>&1 | tee $(TOP)/logs/picture.log
 
-$(TOP)/cts.odb: $(TOP)/place.odb $(TOP_SETUP) flow/top/cts.tcl
+$(TOP)/cts.odb: $(TOP)/place.odb $(TOP_SETUP) flow/top/cts.tcl flow/top/scan_restitch.tcl
 	$(PNR) flow/top/cts.tcl 2>&1 | tee $(TOP)/logs/cts.log
 
 $(TOP)/grt.odb: $(TOP)/cts.odb $(TOP_SETUP) flow/top/grt.tcl

@@ -40,6 +40,7 @@ set bump_pitch 50.0                 ;# C4 array, VDD and VSS alternating
 set bump_pad 20.0                   ;# pad footprint, square
 set bump_width 1.6                  ;# M8 and M9 straps
 set bump_step 4.8                   ;# between neighbouring M8 or M9 straps under a pad
+set margin_gap 0.2                  ;# between a margin's added M7 pair and the tiles' halo
 
 # ROUTING
 set signal_layers M2-M7
@@ -47,7 +48,7 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.55
-set broadcast_centre 0.4            ;# share of the die width, for registers that feed every tile
+set broadcast_centre 0.5            ;# share of the die width, for registers that feed every tile
 set broadcast_width 240.0
 set broadcast_height 14.0           ;# upper part of the strip
 set broadcast_pitch 4.0             ;# um of that width a register
@@ -58,6 +59,7 @@ set chain_first 32
 set scan_flop SDFHx1_ASAP7_75t
 set plain_flop DFFHQNx1_ASAP7_75t
 set chain_sweep_height 2.16
+set chain_arrival_tolerance 5.0     ;# ps at FF, leaves taken as clocked together when restitched
 
 # CLOCK TREE
 set cts_max_skew 60

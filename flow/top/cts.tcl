@@ -51,6 +51,15 @@ while {$root_cells < 40} {
 puts [format "axi_clk root delay: %d cells" $root_cells]
 read_built_sdc $flow_sdc $build_dir/logs/cts.sdc.log
 
+# SCAN CHAINS
+# The chains are stitched again on the built tree, each with its own flops and
+# ports. By location a hop often went into a flop clocked later than the one
+# that launched it, and such hops took about 580 hold buffers. Now the flops go
+# leaf by leaf, the leaves by falling clock arrival at FF, so that a hop into
+# another leaf goes to a flop that is clocked no later.
+source flow/top/scan_restitch.tcl
+estimate_parasitics -placement
+
 # TREE REPORT
 report_trees $report_dir/cts.trees.rpt
 set unrepaired $report_dir/cts.unrepaired.rpt

@@ -32,6 +32,28 @@ foreach pair {0 2} {
     add_pdn_stripe -grid core -layer M9 -width $bump_width -spacing [expr {$bump_step - $bump_width}] -pitch $bump_pitch \
         -offset [expr {$bump_x0 + $strap_first + $pair * $bump_step - $core_margin}] -number_of_straps $bump_columns
 }
+
+# MARGINS
+# The margins west and east of the tile columns hold the readout edge
+# registers and their clock buffers, and are fed from one side only. Sign-off
+# read 1.34% there on VDD against 0.77% in the channels and strips, most of it
+# along the margin's one pair of M5 and of M7 straps. Each margin gets a
+# second pair of both next to the tiles' halo. The pattern's own M7 pair in
+# the west margin then gives way, so that margin gets another M7 pair one
+# pair width in from the core's edge.
+set margin_pair [expr {2 * $m7_width + $m7_spacing}]
+set west_inner [grid_down [expr {$tiles_x - $tile_halo - $margin_pair - $margin_gap}] $grid_x]
+set west_outer [grid_up [expr {$core_margin + $margin_pair}] $grid_x]
+set east_inner [grid_up [expr {$tiles_x + 3 * $column_step + $tile_width + $tile_halo + $margin_gap}] $grid_x]
+foreach x [list $west_inner $east_inner] {
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $strap_pitch \
+        -offset [expr {$x - $core_margin}] -number_of_straps 1
+}
+foreach x [list $west_outer $west_inner $east_inner] {
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+        -offset [expr {$x - $core_margin}] -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

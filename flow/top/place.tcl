@@ -6,13 +6,15 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # BROADCAST REGISTERS
-# A register that feeds all eight tiles is held east of the object inputs
-# through global placement. Placed freely these registers gather at the west
-# end, and the path to the south-east tile, some 450 um away, sets the period.
-# In the middle of the strip the path from the input registers sets it
-# instead, so the block sits between. The registers keep to the upper part of
-# the strip, clear of the wires into the tiles' pins. A placement region does
-# not serve: the placer fences the rest of the logic out of it.
+# A register that feeds all eight tiles is held in the middle of the strip
+# through global placement, where its one-cycle tree to the tiles is
+# shortest. Placed freely these registers gather at the west end, and the path
+# to the south-east tile, some 450 um away, sets the period. The object
+# word's select is registered, so the whole-cycle path from the input
+# registers at the west edge does not pull the block back. The registers keep
+# to the upper part of the strip, clear of the wires into the tiles' pins. A
+# placement region does not serve: the placer fences the rest of the logic out
+# of it.
 proc tile_loads {net depth} {
     set tiles {}
     foreach iterm [$net getITerms] {
