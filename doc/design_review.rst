@@ -12,7 +12,7 @@ reading of the signed-off design before hand-off, and rows DR-31 to DR-45 from
 a review of the release 1.1 interface text and ECO plan, before the patch.
 Rows DR-46 to DR-51 come from a review of the release 1.2 plan before its
 layout changes, rows DR-52 to DR-59 from a review of that plan as revised
-after its trials, and DR-60 gives the reason for release 1.2's one RTL change.
+after its trials, and DR-60 and DR-61 give the reasons for release 1.2's RTL changes.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +323,8 @@ after its trials, and DR-60 gives the reason for release 1.2's one RTL change.
      - moderate
      - The word select is registered a cycle early (``accepted_q``), which keeps every port's cycle behaviour, and the register is held in the middle of the strip.
      - ``top`` bench (all runs), ``make test-proof``, sign-off ``slack`` of the top.
+   * - DR-61
+     - With the tiles at 7.474 mW and the top at 9.31 mW in their own builds, the design reaches 69.10 mW against the 69.0 mW goal. The top's power instances show 384 flops clocked in every cycle whose values are read rarely: the tile read capture and the masks.
+     - moderate
+     - Both get a clock gate: the capture at the end of stage 2 of an access, the masks in a mask write and in reset.
+     - ``top`` bench (``axi_corners``, ``prescale``, ``reset_sweep``), ``four-state`` at the top, sign-off ``power`` and ``goals`` of the top (release run).

@@ -468,6 +468,22 @@ its straight net, which
 moved part of the wire's power into the neighbouring tile, outside the
 tile's count and its channel budget, so that was not taken.
 
+Top registers without a clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flop clocked in every cycle draws about 1.45 uW at the stress workload, and
+one behind a closed gate almost nothing. Sign-off's power instances of the
+top's own build list 256 tile read capture flops (0.37 mW) and the 128 mask
+flops (0.19 mW) among the flops clocked in every cycle, although the first are
+read only in stage 3 of an access and the second change only in a mask write.
+Release 1.1 gave the masks no clock gate so that its ECO added no tree
+branch. Both now get a gate behind ``gtl_clock_gate``: the capture opens at
+the end of stage 2, the one capture that stage 3 reads, and the masks open in
+a mask write and in reset, so that their reset values still load. Both gates
+take their test enable from ``scan_en``. What is seen at the ports is
+unchanged, and the top bench judges it. We expect about 0.5 mW less at the
+top.
+
 Sign-off and views
 ~~~~~~~~~~~~~~~~~~
 

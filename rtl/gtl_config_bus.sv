@@ -5,6 +5,7 @@ module gtl_config_bus
   input  logic         clk,
   input  logic         rst_n,
   input  logic         axi_rst_n,                   // AXI domain reset, seen as a level
+  input  logic         scan_en,
 
   // REQUEST FROM THE AXI DOMAIN
   // The request fields are held from the request toggle until the acknowledge.
@@ -114,9 +115,19 @@ module gtl_config_bus
   // FINAL-OR MASKS
   // Word 8 and 9 hold FINOR_MASK, words 10 and 11 VETO_MASK, low half first.
   // A write lands byte by byte at the end of stage 0, like every top register.
+  // The masks take a clock only in reset and in a mask write, since they
+  // hold for whole runs.
   logic mask_write;
+  logic mask_clk;
 
   assign mask_write = top_write && (cfg_addr[9:2] == MASK_WORDS);
+
+  gtl_clock_gate u_mask_gate (
+    .clk       (clk),
+    .enable    (mask_write || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (mask_clk)
+  );
 
   for (genvar b = 0; b < 8; b++) begin : g_mask_byte
     logic finor_hit;
@@ -125,7 +136,7 @@ module gtl_config_bus
     assign finor_hit = mask_write && !cfg_addr[1] && (cfg_addr[0] == 1'(b / 4)) && cfg_wstrb[b % 4];
     assign veto_hit = mask_write && cfg_addr[1] && (cfg_addr[0] == 1'(b / 4)) && cfg_wstrb[b % 4];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge mask_clk) begin
       if (!rst_n) begin
         finor_mask[8*b +: 8] <= 8'hFF;
         veto_mask[8*b +: 8] <= 8'h00;
@@ -214,9 +225,18 @@ module gtl_config_bus
   end
 
   // TILE READ CAPTURE
+  // Only the capture at the end of stage 2 is read, in stage 3.
   logic [7:0][31:0] tile_rdata_q;
+  logic             capture_clk;
 
-  always_ff @(posedge clk) begin
+  gtl_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (stage_q[2]),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     tile_rdata_q <= cfg_rdata;
   end
 

@@ -172,6 +172,7 @@ module gtl_top (
     .clk                (clk),
     .rst_n              (top_rst_n_q),
     .axi_rst_n          (axi_rst_n),
+    .scan_en            (scan_en),
     .request_toggle     (request_toggle),
     .request_write      (request_write),
     .request_addr       (request_addr),
