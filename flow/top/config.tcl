@@ -72,7 +72,7 @@ set root_delay_corner FF
 
 # REPAIR
 set area_per_period 10              ;# percent of area for 1 % of period
-set hold_margin 10.0                ;# ps, for extraction that differs from sign-off's
+set hold_margin 15.0                ;# ps: flat timing reads input hold up to 8 ps below sign-off
 set setup_margin 10.0               ;# ps, the same for setup, on the routed repair
 set hold_cells {*/HB*_ASAP7_75t_R}
 
