@@ -410,27 +410,31 @@ Test
 The block has full scan with the kit's ``SDFHx1`` flops, in 36 chains. These
 flops have only an inverted output and every flop feeds the next from it, so
 a chain of odd length inverts from ``scan_in`` to ``scan_out``. The four reset
-synchronizer flops are on no chain. The lengths are those that the stitch step
-reported in run r10 (``build/gtl_tile/logs/place.log`` and
-``build/gtl_top/logs/place.log``), and ``make scan-shift`` in the same run
-shifted every chain with that length and polarity.
+synchronizer flops are on no chain. The lengths are those of release 1.2,
+whose chains are stitched again on the built clock tree
+(``build/gtl_tile/logs/cts.log`` and ``build/gtl_top/logs/cts.log``), and
+``make scan-shift`` in its release run shifted every chain with that length
+and polarity. Release 1.0 had 1,761 flops, inverted, on each of chains 32 to
+34.
 
 ==========================  ===================  ==============  ======  =============
 chains                      flops                clock           length  ``scan_out``
 ==========================  ===================  ==============  ======  =============
 ``4k``, ``4k+1``, ``4k+2``  tile ``k``           ``clk``         1,564   as shifted in
 ``4k+3``                    tile ``k``           ``clk``         1,563   inverted
-32                          top, west third      ``clk``         1,761   inverted
-33                          top, middle third    ``clk``         1,761   inverted
-34                          top, east third      ``clk``         1,761   inverted
+32                          top, west third      ``clk``         1,804   as shifted in
+33                          top, middle third    ``clk``         1,804   as shifted in
+34                          top, east third      ``clk``         1,804   as shifted in
 35                          top, AXI slave       ``s_axi_aclk``  95      inverted
 ==========================  ===================  ==============  ======  =============
 
 Tile ``k`` (0 to 7) holds chains ``4k`` to ``4k+3``. The top's core-domain
-flops are cut into three bands of equal count from west to east.
+flops are cut into three bands of equal count from west to east, and each
+band is ordered along the clock tree. The order of the flops within a chain
+follows the tree, not the placement.
 
 Shift was signed off at a 10 ns period, at which a load of the longest chain
-takes 17.6 us. The clock gates take their test enable from ``scan_en``, so
+takes 18.0 us. The clock gates take their test enable from ``scan_en``, so
 every gate is open while it is 1.
 
 For shift the tester holds ``test_mode`` and ``scan_en`` at 1 and both
@@ -595,3 +599,32 @@ views`` compares it with release 1.0's byte for byte), the power grid, the
 bumps and their source points, the tiles, and the clock ports' budgets. The
 new cells lie in free sites of the north strip, and no cell of release 1.0
 moved.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new stepping of release 1.1: every layer of both levels is
+drawn again, with the masks in the RTL. The function, the address map and
+every port's cycle behaviour are release 1.1's.
+
+What changes for chip integration:
+
+* The GDS, netlists with and without supplies, SPEF, Liberty models (SS, TT,
+  FF) and stand-alone SDC files of both levels are new. The SDC files keep
+  the same constraints.
+* The scan chains are stitched again on each level's clock tree, so the
+  order of the flops within every chain is new. The three core-domain chains
+  of the top hold 1,804 flops each, up from 1,761, and no longer invert from
+  ``scan_in`` to ``scan_out``. The mask registers, which release 1.1 put on
+  chain 35, are on these chains, and chain 35 is back to its 95 AXI-domain
+  flops. The tiles' chains keep their lengths.
+* The tiles' views are new, with the tile's readout buffers and register
+  moved, and the tile's clock-to-output and setup figures at its pins change
+  within the partition budgets above.
+
+What does not change: the top's pins and their shapes and order, the outline,
+the LEF (``make views`` compares it with release 1.1's by its digest), the
+supply pins and the bumps with their source points, the tile's outline and
+pins, and the clock ports' budgets. Inside the core the margins west and east
+of the tile columns carry added M5 and M7 straps, which the LEF does not
+show.
