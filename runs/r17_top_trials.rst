@@ -146,3 +146,38 @@ would draw 69.10 mW against the goal of 69.0 mW. The power instances of T9
 list 384 flops of the configuration bus clocked in every cycle (the tile
 read capture, 0.37 mW, and the masks, 0.19 mW), which led to the clock gates
 of DR-61.
+
+Power after T9
+--------------
+
+Both trials below start from the tiles of run r16 and the top of T9, and
+give sign-off's ``power_mw`` for the whole design (tiles at 7.474 mW each)
+and its setup at SS (``signoff run --only slack,power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - power (mW)
+     - setup (ps)
+     - top cells
+   * - G
+     - clock gates on the tile read capture and the masks (DR-61)
+     - 69.116
+     - +19.8
+     - 42,661
+   * - S
+     - G with the tree's leaves aiming at 56 ps (``-max_slew``) in place of 37.5 ps
+     - 68.469
+     - +7.4
+     - 45,726
+
+In G the gated flops drew 0.014 mW in place of about 0.56 mW, but the tree
+grew from 785 to 886 clock nets and the repeaters and hold cells by 0.28 mW,
+so the top's own cells came to 9.32 mW, as in T9. In S the tree fell to 626
+clock nets and the power met the goal, but setup fell below the goal of
+16.6 ps and the design held 285,046 cells against 285,000, with 2,300 more
+repeaters on the trees into the tiles. G was kept. Its flat timing then read
+-0.3 ps of hold at FF on ``obj_data[197]`` to ``input_data_q[197]``, which
+the top's hold margin of 15 ps in place of 10 mends (+4.8 ps flat).
