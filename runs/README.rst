@@ -26,6 +26,8 @@ r12      clean 1.1, top FAIL     e138cff  +8.3      0         -18.3      0      
 r13      ECO rework, 1.1         3354b26  +21.1     0         +3.8       0         0    5,538
 r14      clean 1.1, PASS         2c562af  +21.1     0         +3.8       0         0    5,538
 r15      folded 1.1, own checks  6995684  +15.8     0         +10.1      0         n/a  n/a
+r16      tile trials, 1.2        d748411  +33.6     0         +11.2      0         0    4,650
+r17      top trials, 1.2         11a65c2  +35.3     0         +7.2       0         n/a  n/a
 =======  ======================  =======  ========  ========  =========  ========  ===  ==========
 
 Runs r01 to r03 B used flow scripts that were committed later, in 6c8167e, and
@@ -53,3 +55,8 @@ fresh clone for release 1.1, whose row gives the ECO top
 Run r15 is the folded RTL of release 1.1 through the whole flow of release
 1.0, with the project's own checks and no sign-off; its slack is flat timing's
 (``r15_folded_flow.rst``).
+
+Runs r16 and r17 are the trials of release 1.2 at each level; r16's row is
+the tile's sign-off of its kept trial (T13), which ``make`` at d748411
+rebuilds exactly, and r17's row gives trial T9's partial sign-off of the top
+(``r16_tile_trials.rst``, ``r17_top_trials.rst``).
