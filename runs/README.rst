@@ -28,6 +28,7 @@ r14      clean 1.1, PASS         2c562af  +21.1     0         +3.8       0      
 r15      folded 1.1, own checks  6995684  +15.8     0         +10.1      0         n/a  n/a
 r16      tile trials, 1.2        d748411  +33.6     0         +11.2      0         0    4,650
 r17      top trials, 1.2         11a65c2  +35.3     0         +7.2       0         n/a  n/a
+r18      clean 1.2, top FAIL     9472ded  +19.4     0         +11.3      0         0    5,569
 =======  ======================  =======  ========  ========  =========  ========  ===  ==========
 
 Runs r01 to r03 B used flow scripts that were committed later, in 6c8167e, and
@@ -60,3 +61,7 @@ Runs r16 and r17 are the trials of release 1.2 at each level; r16's row is
 the tile's sign-off of its kept trial (T13), which ``make`` at d748411
 rebuilds exactly, and r17's row gives trial T9's partial sign-off of the top
 (``r16_tile_trials.rst``, ``r17_top_trials.rst``).
+
+Run r18 is ``make signoff`` on a fresh clone for release 1.2. Its row gives
+the top, which failed only its power goal, a listed pending item
+(``r18_release_1_2.rst``).
