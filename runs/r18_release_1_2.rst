@@ -47,27 +47,27 @@ Release 1.1 is run r14, whose top was the ECO on release 1.0's layout and
 whose tile was release 1.0's. Sign-off's figures are setup at SS and hold at
 FF, and power at the stress workload.
 
-===========================================  ===================  ===================
-figure                                       release 1.1 (r14)    release 1.2 (r18)
-===========================================  ===================  ===================
-tile setup / hold                            +29.3 / +6.2 ps      +33.6 / +11.2 ps
-top setup / hold                             +21.1 / +3.8 ps      +19.4 / +11.3 ps
-flat timing, SS setup / FF hold              +10.8 / +7.7 ps      +12.6 / +4.8 ps
-power, whole design                          72.60 mW             69.15 mW
-power, tile at its bench's workload          7.857 mW             7.474 mW
-power, top's own cells                       9.75 mW              9.35 mW
-cells without taps and fill, whole           297,508              282,260
-hold buffers, whole                          19,940               5,840
-cells without taps and fill, tile / top      31,927 / 42,092      29,915 / 42,940
-SLVT share, tile / top / whole               1.3% / 21.5% / 4.1%  1.8% / 20.9% / 4.7%
-IR drop in sign-off, tile VDD / VSS          0.31% / 0.27%        0.26% / 0.26%
-IR drop in sign-off, top VDD / VSS           1.81% / 1.88%        1.07% / 0.80%
-top's own cells, own solver, VDD / VSS       1.96% / 2.09%        1.17% / 1.02%
-1.25x maps, worst in a tile                  1.20%                1.09%
-wire length, tile / top                      214,440 / 604,167 um 222,642 / 626,611 um
-chains, tile                                 1,564 x 3, 1,563     1,564 x 3, 1,563
-chains, top (32 to 34, 35)                   1,761 x 3, 223       1,804 x 3, 95
-===========================================  ===================  ===================
+=======================================  ====================  ====================
+figure                                   release 1.1 (r14)     release 1.2 (r18)
+=======================================  ====================  ====================
+tile setup / hold                        +29.3 / +6.2 ps       +33.6 / +11.2 ps
+top setup / hold                         +21.1 / +3.8 ps       +19.4 / +11.3 ps
+flat timing, SS setup / FF hold          +10.8 / +7.7 ps       +12.6 / +4.8 ps
+power, whole design                      72.60 mW              69.15 mW
+power, tile at its bench's workload      7.857 mW              7.474 mW
+power, top's own cells                   9.75 mW               9.35 mW
+cells without taps and fill, whole       297,508               282,260
+hold buffers, whole                      19,940                5,840
+cells without taps and fill, tile / top  31,927 / 42,092       29,915 / 42,940
+SLVT share, tile / top / whole           1.3% / 21.5% / 4.1%   1.8% / 20.9% / 4.7%
+IR drop in sign-off, tile VDD / VSS      0.31% / 0.27%         0.26% / 0.26%
+IR drop in sign-off, top VDD / VSS       1.81% / 1.88%         1.07% / 0.80%
+top's own cells, own solver, VDD / VSS   1.96% / 2.09%         1.17% / 1.02%
+1.25x maps, worst in a tile              1.20%                 1.09%
+wire length, tile / top                  214,440 / 604,167 um  222,642 / 626,611 um
+chains, tile                             1,564 x 3, 1,563      1,564 x 3, 1,563
+chains, top (32 to 34, 35)               1,761 x 3, 223        1,804 x 3, 95
+=======================================  ====================  ====================
 
 The worst top cell of the own solver was a clock buffer in the west margin
 (``clkbuf_6_0__f_clk``) and is now a root buffer in the north strip
