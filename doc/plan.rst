@@ -492,3 +492,197 @@ Sign-off and views
 chains, the top's netlists, Liberty, SDC, SPEF and GDS, and the tile's views
 are new. The pins, the outline, the LEF, the grid's pins and the bumps are
 release 1.1's, and ``make views`` compares the top's LEF with release 1.1's.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new stepping of release 1.2 that adds spare cells to both
+levels, so that a later fix of the block can be made in the metal layers
+alone. The function, the interface, the top's pins, pin order and outline,
+and the tile's outline and pins stay those of release 1.2, so the top's LEF
+must equal release 1.2's. The figures below come from release 1.2's build
+(run r18), its synthesized netlists and the kit's Liberty at SS and TT.
+
+Spare kinds
+~~~~~~~~~~~
+
+The synthesized netlists use flops most, then inverters and the AO and OA
+complex gates. Release 1.1's masks, which were patched into the routed top of
+release 1.0, needed 128 new flops and 506 gates. Of those gates 170 were
+inverters, 220 AO and OA gates (OA332, AO221, AO32, OA22, AO21), 30 AND and
+OR gates, 10 NAND2 and 8 OAI21.
+
+=========  ============  ============  ======================================
+level      flops         inverters     most used gates
+=========  ============  ============  ======================================
+tile       6,255         5,758         AO21 3,639, OA332 2,442, AO32 2,245
+top        5,507         5,353         AND2 1,916, OA211 1,200, AO32 1,031
+=========  ============  ============  ======================================
+
+A change of release 1.1's size is far beyond any spare budget and still needs
+a new stepping. Spares serve the fixes that follow a release: a few flops
+and some tens of gates. Each cluster holds every kind below.
+
+===========  ==========  =====  ===============================================
+kind         cell        Vt     reason
+===========  ==========  =====  ===============================================
+flop         SDFHx1      RVT    the registers' own cell and threshold
+clock gate   ICGx1       RVT    the tile's 20 slot configuration banks and the
+                                top's 324 gated groups are behind ICGx1
+inverter     INVx2       LVT    most frequent gate, and the select of a MUX2
+buffer       BUFx4       LVT    drives 120 um (a tile's width) in 102 ps
+                                with 134 ps at the far pin
+NAND2, NOR2  x1          LVT    any function, with inverters
+AOI, OAI     21x1, 22x1  LVT    the inverting complex gates
+XOR, XNOR    2x2         LVT    parity and compare fixes
+MUX2         AO22x1      LVT    the kit has no MUX2; AO22 with the cluster's
+                                inverter on the select makes one
+AO, OA       AO21x1,     LVT    the most used gates of both netlists
+             OA21x2
+tie          TIELOx1     RVT    ties every spare input low
+===========  ==========  =====  ===============================================
+
+Threshold and drive come from timing at SS with a 30 ps input slew. A
+NAND2x1 reached over 30 um of wire each way adds 76 ps in LVT and 102 ps in
+RVT, timed with a NAND2x1 driving the detour, and an AO22x1 adds 97 ps and
+127 ps. LVT saves a quarter of the detour, where a fix is most likely short
+of slack, for about ten times the leakage of RVT, which stays in the nanowatts
+(below). The flop and the clock gate stay RVT, as the registers are, so that
+a spare flop on a leaf behaves like its neighbours for hold.
+
+Capacity
+~~~~~~~~
+
+=====  ========  ============================  =====  =====  ====  =====  ======  ========
+level  clusters  flops per cluster             flops  gates  ties  cells  area    of cells
+=====  ========  ============================  =====  =====  ====  =====  ======  ========
+tile   12        2                             24     180    36    240    32.2    0.80%
+top    40        3 in the north strip, else 1  64     560    132   756    99.7    1.76%
+=====  ========  ============================  =====  =====  ====  =====  ======  ========
+
+Gates count every spare cell that is not a flop, the clock gates included
+(tile 12, top 40), and area is in square microns without the ties' share.
+A tile cluster holds two inverters and one of every other gate, and a top
+cluster one of each. The tile's spares are 0.80% of its 29,915 cells and the
+top's 1.76% of its 42,940, both within 2%. At the top, 12 clusters lie along
+the north strip (object registers, broadcast, prescalers, final-OR and AXI),
+which holds 82% of the top's cells, 9 along the channel between the tile
+rows, 9 along the south strip, and two in each of the west and east margins
+(the readout edge registers) and the three column channels.
+
+Reach
+~~~~~
+
+Reach is the Manhattan distance from a standard cell's centre to the nearest
+cluster's box. Fill and tap cells are not counted. A fix reaches its spare
+and comes back, so it adds two reaches of wire and one spare gate to a path.
+
+=========================  =========  =========  =========  =========
+detour at SS, LVT spare    10 um      20 um      30 um      40 um
+=========================  =========  =========  =========  =========
+NAND2x1                    33 ps      54 ps      76 ps      98 ps
+AO22x1 (MUX2)              50 ps      73 ps      97 ps      119 ps
+=========================  =========  =========  =========  =========
+
+The detours are timed with the wire as an RC ladder and a NAND2x1 driving it,
+which then gives the spare a slow input. In release 1.2, 92.5% of the
+tile's flop data pins and 99.3% of the top's have more than 100 ps of setup
+slack at SS (medians 260 ps and 231 ps). We therefore bound the reach at
+30 um in the tile and 40 um at the top. A fix on one of the remaining paths
+must shorten the path elsewhere, for example with a spare BUFx4 in place of
+a weak driver.
+
+The tile's clusters stand on a 4 by 3 grid over the core, one in the middle
+of each field of 28.8 by 24.1 um, so that no point of the core is more than
+26.5 um from a cluster's centre. At the top, every point of the core outside
+the tiles and their halos is within 36.8 um of a cluster's centre. The
+clusters are about 3.5 um wide, so the measured reach is smaller.
+
+Tie-off and test
+~~~~~~~~~~~~~~~~
+
+* Every spare input is tied low by a TIELOx1 inside its cluster. The kit's
+  Liberty gives the tie cells no fanout, capacitance or transition limit, so
+  we hold each to 16 loads, which keeps a tie net within its cluster.
+  A tile cluster has 46 inputs on three ties and a top cluster 41 on three
+  (49 on four in the north strip).
+* Outputs are left open.
+* A spare flop has its clock, scan enable, scan input and data tied low.
+  The kit's scan flop has no reset pin. A spare clock gate has its clock,
+  enable and test enable tied low.
+* Spares are on no scan chain and no clock tree, so the chains keep their
+  lengths.
+
+A change that uses a spare flop connects its clock pin to the nearest leaf
+net of the right clock, which adds one sink to that leaf. Within 30 um the
+added pin and wire are about 6 fF, which delays the leaf's other sinks by a
+few picoseconds. Hold on those sinks at FF must then be timed again before the
+change is signed off. The flop stays off the chains, so its scan coverage is
+lost: its data path and clock are not tested by shift or capture, and the
+change's own logic is tested only functionally. Stitching the flop into a
+chain would change the chain's length and the test program.
+
+A spare clock gate takes its clock from the same leaf net as the registers
+that it will gate, and its test enable from ``scan_en``, so that shift still
+reaches those registers.
+
+Placement
+~~~~~~~~~
+
+``flow/spares.tcl`` places each cluster as fixed cells in a block of rows,
+with two sites between cells for pin access, at the end of the floorplan
+step, after the taps and the grid. Global placement, the clock tree and
+routing then work around them. The tile's script finds the core and the
+readout pins by query, the top's finds the strips, margins and channels from
+where the tiles stand. The scripts stop when a cluster meets a keep-out:
+
+* the tile's readout port buffers at the west edge and its readout register
+  column midway, in the rows of the ``ro_in`` pins, and the clock root at the
+  core's centre, each with 5 um of clearance;
+* the top's clock ports ``clk`` and ``s_axi_aclk`` with 5 um, and the port
+  buffers within 2 um of the core's edge. The margin clusters are 2 um wide
+  to keep clear of them.
+
+Every spare cell and tie cell is named ``spare_c<cluster>_<cell>_<index>``,
+and every tie net ``spare_c<cluster>_tie_<index>``. A later metal-only change
+names them in sign-off's ``[frozen]`` table as ``except = ["spare_*"]``.
+
+Flow and sign-off
+~~~~~~~~~~~~~~~~~
+
+The spares enter at the floorplan, not as an RTL wrapper. A wrapper would
+take the spares through synthesis and the equivalence and RTL checks as
+registers of the design, and needs keep attributes so that synthesis does
+not remove logic that drives nothing. At the layout step, the synthesized
+netlist stays the reference for equivalence, and the spares add registers
+and gates to the final netlist whose outputs reach nothing. The flow's own
+check for unconstrained timing lists the spare flops as unclocked, and
+passes only if the spare clock pins are all that it lists. Repair must not
+touch the spare gates and ties, so they are under dont_touch; the spare flops
+are left free, since the tree builder refuses a dont_touch register.
+Sign-off counts the spares in power (leakage only, since their inputs never
+switch), in placement, routing and the decks. Each sign-off item that the
+spares raise is looked at, and fixed in the flow where the flag is right.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+* Leakage at TT: 0.26 uW a tile and 0.81 uW at the top, 2.9 uW in the whole
+  design, well within the 0.20 mW that the top's stress power may rise.
+* Tile utilization at the start: 52% of the logic as before, 52.4% with the
+  spares' 32.2 um2 on the 8,346 um2 core.
+* Cells without taps, fill and spares stay about 282,000 against 285,000.
+* Timing: placement works around 12 small fixed blocks per tile and 40 at the
+  top, each about 3.5 by 1 um. We expect a few picoseconds on setup and no
+  change in routing overflow. The first tile built with spares read +22.8 ps
+  in the flow's own final timing against +28.1 ps in release 1.2.
+
+Targets
+~~~~~~~
+
+Everything that release 1.2 meets stays met, and its figures are the base.
+Power, setup and hold are sign-off goals and bars as before. The spares'
+counts by kind, their tie-off and open outputs, and the reach are judged by
+our own ``check-spares`` on the final layouts of both levels. ``cell-classes``
+gives the spares a class of their own and bounds the cells without taps,
+fill and spares to 285,000 and the hold buffers to 9,000.
