@@ -13,6 +13,10 @@ a review of the release 1.1 interface text and ECO plan, before the patch.
 Rows DR-46 to DR-51 come from a review of the release 1.2 plan before its
 layout changes, rows DR-52 to DR-59 from a review of that plan as revised
 after its trials, and DR-60 and DR-61 give the reasons for release 1.2's RTL changes.
+Rows DR-62 to DR-76 come from a review of the release 1.3 spare plan before
+its layout changes, in which four fixes were worked through the plan: a new
+flop and two gates in a tile's comparator array, a term into the final-OR, one
+readout bit of a tile, and a changed clock gate enable.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +332,78 @@ after its trials, and DR-60 and DR-61 give the reasons for release 1.2's RTL cha
      - moderate
      - Both get a clock gate: the capture at the end of stage 2 of an access, the masks in a mask write and in reset.
      - ``top`` bench (``axi_corners``, ``prescale``, ``reset_sweep``), ``four-state`` at the top, sign-off ``power`` and ``goals`` of the top (release run).
+   * - DR-62
+     - A fix in the tile changes all eight tiles, and on the readout bus, which passes four tiles in series in each row, a change to one readout bit acts four times along the row, so an inversion or a swap cancels.
+     - serious
+     - The plan says that a tile fix changes every copy, that a fix for one tile, row or bus bit is made at the top, and that readout fixes go to the top's edge registers in the margins without a new flop.
+     - Plan, Release 1.3, Using the spares. A readout fix would be judged by the top bench's readout runs and sign-off's port budgets of the fixed layout.
+   * - DR-63
+     - The reach rested on the share of flop data pins with more than 100 ps of slack, but the AO22 detour at the bound costs 97 ps in the tile and 119 ps at the top, clock gate enables were not counted, and a fix of two gates was not.
+     - serious
+     - The plan gives, from sign-off's parasitics of r18, the share of data pins and of clock gate enables whose slack covers each detour at the bound plus the 16.6 ps goal (tile 90.3% of data pins for AO22, 17 of 20 enables; top 96.2% and 92.3%), and the cost of a second gate.
+     - Plan, Release 1.3, Reach. ``check-spares`` bounds the reach on the final layouts.
+   * - DR-64
+     - No spare can repair hold after a fix hangs a spare flop on a leaf net, since every spare gate is a fast LVT cell.
+     - serious
+     - Every tile cluster and every north cluster of the top holds an RVT delay cell (HB1xp67). The plan says to pick the leaf with the most hold slack within reach and to time hold on it at FF first.
+     - ``check-spares`` (HB1xp67 counted by level), plan, Using the spares.
+   * - DR-65
+     - Spare flops with their clock tied low must be hung on a built tree later; clocking them from the start behind a cluster clock gate was proposed.
+     - moderate
+     - Not taken: the release keeps spares off the clock trees with clock pins at their inactive value, and 52 more clock gate pins switching every cycle would cost power. The plan says how a fix connects a spare flop and what that does to the leaf.
+     - ``check-spares`` (clock, scan and data pins of spare flops tied low), plan, Using the spares.
+   * - DR-66
+     - The plan had a spare clock gate take over a bank of about 220 flops, which is no metal change, and did not describe changing an existing gate's enable.
+     - serious
+     - The plan changes an enable at the existing gate's enable pin with spare gates, and limits a spare clock gate to spare flops or a few flops of one leaf net.
+     - Plan, Using the spares. The enables' slack is tabled under Reach.
+   * - DR-67
+     - The plan counted 20 slot configuration banks in the tile, which has 15 slots.
+     - minor
+     - The tile's 20 clock gates are named by group: 15 slot banks, 3 object words, the algorithm network and the engine.
+     - Plan, Spare kinds (from the synthesized netlist of r18).
+   * - DR-68
+     - The north strip holds 82% of the top's cells but 12 of 40 clusters, each top cluster had one inverter, and a spare flop in a channel is likely hung on a net that drives a tile's clock pin.
+     - moderate
+     - The north clusters get a second inverter, a delay cell and a constant one. Every cluster keeps every kind, since the reach bound covers the channels and margins. The plan forbids connecting a spare to a net that drives a tile's ``clk`` pin. The check's report lists every cluster's box.
+     - ``check-spares`` (counts by kind and cluster boxes, top), plan, Using the spares.
+   * - DR-69
+     - The object broadcast into the tiles and the tile's readout halves have no room for a detour, and the plan did not say so.
+     - moderate
+     - The plan names them as closed to spares, with the r18 slack at the tile input pins, and says where an object fix goes instead.
+     - Plan, Using the spares.
+   * - DR-70
+     - The plan's ``except = ["spare_*"]`` would excuse a moved or resized spare, did not allow the reconnection of a non-spare pin, and did not define a metal-only change.
+     - serious
+     - The plan defines the change (no instance added, removed, moved or resized, routing alone), its ``[frozen]`` table with ``base_layers`` kept and goals of zero on the four cell figures, and ``except`` for the netlist comparison alone.
+     - Plan, Using the spares. The first metal-only change carries this configuration; none is built in release 1.3.
+   * - DR-71
+     - After a fix, equivalence has no map of the used spares, ``check-spares`` would fail on the fixed layout, and the integration notes had no release 1.3 section.
+     - moderate
+     - The plan has the change's script write the names of the spares that it used for ``check-spares`` and equivalence against the resynthesized RTL. The integration notes have a Release 1.3 section.
+     - Plan, Using the spares, and doc/integration.rst, Release 1.3. The used-spare list is not built yet (open).
+   * - DR-72
+     - The plan kept a used spare flop off the chains to keep the test program, but patterns are generated again after any fix, and an unscanned flop costs coverage; a used flop without reset can start unknown.
+     - moderate
+     - The plan says patterns are regenerated, names the coverage loss, gives the tile's last chain (1,563 flops) as the place to stitch a used flop, and asks for a reset term where a used flop reaches a control output.
+     - Plan, Using the spares. ``scan-shift`` and ``four-state`` on any fixed netlist.
+   * - DR-73
+     - The clusters had only tie-low cells, so a fix that needs a one used up an inverting spare, and the free tie capacity was not stated.
+     - minor
+     - Every tile cluster and every north cluster of the top holds a TIEHIx1 with its output open. The plan states the free loads on the ties (13 in the tile and in the north clusters, 7 elsewhere at the top).
+     - ``check-spares`` (TIEHIx1 counted, tie fanout at most 16).
+   * - DR-74
+     - Every kind but the flop and the inverter is once per cluster, so a second use reaches the next cluster, up to about 48 um away in the tile.
+     - moderate
+     - The tile's clusters hold two AO22, the gate of the largest detour. The plan states the second-use reach and that such a use is timed like any other path.
+     - Plan, Using the spares, and ``check-spares`` (AO22x1 24 a tile).
+   * - DR-75
+     - Nothing keeps routing tracks free over the clusters, and no metal-only fix has been rehearsed on a layout with spares.
+     - moderate
+     - Not done in release 1.3: a routing blockage over the clusters would take M2 and M3 tracks where the tile is most crowded, and the router's metal-only rerouting moves neighbouring wires. A rehearsed fix is listed as open.
+     - Open item in the README. The routed layouts are judged by sign-off ``routing`` and ``drc``.
+   * - DR-76
+     - A fix in the AXI domain moves the margins between ``clk`` and ``axi_clk`` and the skew allowance that the integration notes give, and a new signal between the domains needs a handshake.
+     - minor
+     - The plan says that such a fix hangs its flop on an ``axi_clk`` leaf, that the skew allowance is derived again, and that a new crossing is beyond one cluster.
+     - Plan, Using the spares. Sign-off ``slack`` at FF and ``crossings`` of the fixed top.

@@ -527,8 +527,9 @@ and some tens of gates. Each cluster holds every kind below.
 kind         cell        Vt     reason
 ===========  ==========  =====  ===============================================
 flop         SDFHx1      RVT    the registers' own cell and threshold
-clock gate   ICGx1       RVT    the tile's 20 slot configuration banks and the
-                                top's 324 gated groups are behind ICGx1
+clock gate   ICGx1       RVT    the tile's 20 gated groups (15 slot banks,
+                                3 object words, the algorithm network, the
+                                engine) and the top's 324 are behind ICGx1
 inverter     INVx2       LVT    most frequent gate, and the select of a MUX2
 buffer       BUFx4       LVT    drives 120 um (a tile's width) in 102 ps
                                 with 134 ps at the far pin
@@ -537,6 +538,8 @@ AOI, OAI     21x1, 22x1  LVT    the inverting complex gates
 XOR, XNOR    2x2         LVT    parity and compare fixes
 MUX2         AO22x1      LVT    the kit has no MUX2; AO22 with the cluster's
                                 inverter on the select makes one
+delay        HB1xp67     RVT    hold repair after a fix, as the flow's own
+constant 1   TIEHIx1     RVT    for a fix that needs a one
 AO, OA       AO21x1,     LVT    the most used gates of both netlists
              OA21x2
 tie          TIELOx1     RVT    ties every spare input low
@@ -556,15 +559,18 @@ Capacity
 =====  ========  ============================  =====  =====  ====  =====  ======  ========
 level  clusters  flops per cluster             flops  gates  ties  cells  area    of cells
 =====  ========  ============================  =====  =====  ====  =====  ======  ========
-tile   12        2                             24     180    36    240    32.2    0.80%
-top    40        3 in the north strip, else 1  64     560    132   756    99.7    1.76%
+tile   12        2                             24     216    48    288    35.5    0.96%
+top    40        3 in the north strip, else 1  64     596    132   792    101.6   1.84%
 =====  ========  ============================  =====  =====  ====  =====  ======  ========
 
-Gates count every spare cell that is not a flop, the clock gates included
-(tile 12, top 40), and area is in square microns without the ties' share.
-A tile cluster holds two inverters and one of every other gate, and a top
-cluster one of each. The tile's spares are 0.80% of its 29,915 cells and the
-top's 1.76% of its 42,940, both within 2%. At the top, 12 clusters lie along
+Gates count every spare cell that is neither a flop nor a tie-off, the clock
+gates, delay cells and constant ones included, ties are the TIELOx1 cells
+that hold the inputs, and area is in square microns with the ties. A tile
+cluster holds two inverters, two AO22, a delay cell, a constant one and one
+of every other gate. A top cluster holds one of each gate, and a north
+cluster also a second inverter, a delay cell and a constant one. The tile's
+spares are 0.96% of its 29,915 cells and the top's 1.84% of its 42,940, both
+within 2%. At the top, 12 clusters lie along
 the north strip (object registers, broadcast, prescalers, final-OR and AXI),
 which holds 82% of the top's cells, 9 along the channel between the tile
 rows, 9 along the south strip, and two in each of the west and east margins
@@ -585,12 +591,22 @@ AO22x1 (MUX2)              50 ps      73 ps      97 ps      119 ps
 =========================  =========  =========  =========  =========
 
 The detours are timed with the wire as an RC ladder and a NAND2x1 driving it,
-which then gives the spare a slow input. In release 1.2, 92.5% of the
-tile's flop data pins and 99.3% of the top's have more than 100 ps of setup
-slack at SS (medians 260 ps and 231 ps). We therefore bound the reach at
-30 um in the tile and 40 um at the top. A fix on one of the remaining paths
-must shorten the path elsewhere, for example with a spare BUFx4 in place of
-a weak driver.
+which then gives the spare a slow input, and without derate. A fix keeps the
+16.6 ps setup goal, so a path takes a detour at the bound if its slack is the
+detour plus 16.6 ps. With sign-off's parasitics of run r18 at SS:
+
+==========================  =========  ==========  =========  ==========
+endpoints                   tile,      tile,       top,       top,
+                            NAND2x1    AO22x1      NAND2x1    AO22x1
+==========================  =========  ==========  =========  ==========
+flop data pins              93.8%      90.3%       98.7%      96.2%
+clock gate enables          17 of 20   17 of 20    97.2%      92.3%
+==========================  =========  ==========  =========  ==========
+
+The medians are 260 ps in the tile and 231 ps at the top. A fix of two gates
+in series adds one more gate, about 20 ps in LVT. We therefore bound the
+reach at 30 um in the tile and 40 um at the top. A fix on one of the
+remaining paths must take a nearer cluster or shorten the path elsewhere.
 
 The tile's clusters stand on a 4 by 3 grid over the core, one in the middle
 of each field of 28.8 by 24.1 um, so that no point of the core is more than
@@ -604,8 +620,9 @@ Tie-off and test
 * Every spare input is tied low by a TIELOx1 inside its cluster. The kit's
   Liberty gives the tie cells no fanout, capacitance or transition limit, so
   we hold each to 16 loads, which keeps a tie net within its cluster.
-  A tile cluster has 46 inputs on three ties and a top cluster 41 on three
-  (49 on four in the north strip).
+  A tile cluster has 51 inputs on four ties and a top cluster 41 on three
+  (51 on four in the north strip), which leaves 13, 7 and 13 loads of tie
+  capacity for a fix that needs a zero.
 * Outputs are left open.
 * A spare flop has its clock, scan enable, scan input and data tied low.
   The kit's scan flop has no reset pin. A spare clock gate has its clock,
@@ -613,18 +630,58 @@ Tie-off and test
 * Spares are on no scan chain and no clock tree, so the chains keep their
   lengths.
 
-A change that uses a spare flop connects its clock pin to the nearest leaf
-net of the right clock, which adds one sink to that leaf. Within 30 um the
-added pin and wire are about 6 fF, which delays the leaf's other sinks by a
-few picoseconds. Hold on those sinks at FF must then be timed again before the
-change is signed off. The flop stays off the chains, so its scan coverage is
-lost: its data path and clock are not tested by shift or capture, and the
-change's own logic is tested only functionally. Stitching the flop into a
-chain would change the chain's length and the test program.
+Using the spares
+~~~~~~~~~~~~~~~~
 
-A spare clock gate takes its clock from the same leaf net as the registers
-that it will gate, and its test enable from ``scan_en``, so that shift still
-reaches those registers.
+* The tile is hardened once and placed eight times, so a fix in the tile
+  changes every tile. A fix that one tile, one row or one readout bus bit
+  needs is made at the top. The readout bus runs through four tiles in
+  series in each row, so a change to a readout bit inside the tile acts four
+  times along the row. Readout fixes are made in the top's margins, at the
+  edge registers, and add no flop, since the readout latency is fixed.
+* An enable of an existing clock gate is changed at that gate's enable pin
+  with spare gates. A spare clock gate serves spare flops, or a few flops of
+  one leaf net, never a whole bank of flops.
+* A spare flop's clock pin is connected to the leaf net of the right clock
+  within reach with the most hold slack, behind the same clock gate as the
+  logic that it joins. Never to a net that drives a tile's ``clk`` pin: that
+  moves the tile's whole clock arrival. The added pin and wire, about 6 fF
+  within 30 um, delay that leaf's other sinks by a few picoseconds, so hold
+  on them is timed at FF before the change is signed off, and the cluster's
+  delay cell is there to repair it. The kit's scan flop has only an inverted
+  output, so a fix that needs the true value uses the cluster's inverter.
+  A flop that reaches a control output needs a reset term from spare gates.
+* Test patterns are generated again after any logic fix. A spare flop left
+  off the chains is a state element that the test generator takes as
+  unknown, so part of the fix's logic loses coverage. In the tile it can
+  instead join the last chain, which holds 1,563 flops against 1,564 in the
+  others, with its scan enable on ``scan_en``. That chain's polarity and the
+  hold of the new hop must then be checked again.
+* Paths closed to spares: the object broadcast from the north strip to the
+  tiles' input pins (19.4 ps of setup at the worst tile pin in r18, 2% of
+  those pins under 100 ps) and the tile's readout halves, which have half a
+  period each. A fix to the object path is made inside the tile, where every
+  copy needs it, or ahead of the broadcast register.
+* A fix in the AXI domain hangs its flop on an ``axi_clk`` leaf, and the
+  clock pin skew allowance of the integration notes is derived again. A new
+  signal between the domains needs the toggle handshake, which the spares of
+  one cluster cannot build.
+* A second fix of the same kind in one area takes the next cluster. In the
+  tile the second-nearest cluster is up to about 48 um away, so the second
+  use is timed like any other path. The tile's clusters hold two AO22 for
+  that reason.
+
+A metal-only change keeps every instance, spares, ties, taps and fill
+included, with its master, place and orientation. It adds and removes no
+instance and changes only connections, and runs routing alone, without
+placement or repair. Its sign-off configuration gets a ``[frozen]`` table
+with release 1.3's final layout as the start and ``base_layers``, ``pins``,
+``pin_order`` and ``outline`` kept, and goals of zero on ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized``. The spares and the
+cells whose pins it reconnects are named in ``except`` for the netlist
+comparison alone. Equivalence compares the fixed netlist with the
+resynthesized RTL, and the change's script writes the names of the spares
+that it used, so that ``check-spares`` can judge the rest of each cluster.
 
 Placement
 ~~~~~~~~~
@@ -667,10 +724,10 @@ spares raise is looked at, and fixed in the flow where the flag is right.
 Expected figures
 ~~~~~~~~~~~~~~~~
 
-* Leakage at TT: 0.26 uW a tile and 0.81 uW at the top, 2.9 uW in the whole
+* Leakage at TT: 0.27 uW a tile and 0.82 uW at the top, 3.0 uW in the whole
   design, well within the 0.20 mW that the top's stress power may rise.
 * Tile utilization at the start: 52% of the logic as before, 52.4% with the
-  spares' 32.2 um2 on the 8,346 um2 core.
+  spares' 35.5 um2 on the 8,346 um2 core.
 * Cells without taps, fill and spares stay about 282,000 against 285,000.
 * Timing: placement works around 12 small fixed blocks per tile and 40 at the
   top, each about 3.5 by 1 um. We expect a few picoseconds on setup and no
