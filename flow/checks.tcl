@@ -22,9 +22,30 @@ proc check_constrained {report} {
     set channel [open $report w]
     puts $channel $gaps
     close $channel
-    if {[string trim $gaps] ne ""} {
-        error "constraints leave gaps, see $report:\n$gaps"
+    set kept [lsearch -all -inline -not -exact [drop_spare_clocks [split $gaps \n]] {}]
+    if {[llength $kept]} {
+        error "constraints leave gaps, see $report:\n[join $kept \n]"
     }
+}
+
+# Spare flops have their clock pins tied low, so the timer lists them as
+# unclocked. Drops such a group of lines if it names spare clock pins alone.
+proc drop_spare_clocks {lines} {
+    set kept {}
+    set group {}
+    foreach line [concat $lines {{}}] {
+        if {[string match "  *" $line] && [llength $group]} {
+            lappend group $line
+            continue
+        }
+        set pins [lrange $group 1 end]
+        if {![llength $pins] || ![string match "*unclocked register/latch pins*" [lindex $group 0]]
+                || [llength [lsearch -all -glob $pins "  ${::spare_prefix}*/CLK"]] != [llength $pins]} {
+            lappend kept {*}$group
+        }
+        set group [list $line]
+    }
+    return $kept
 }
 
 # Fails where a supply shape or a cell's supply pin is not joined to the grid.

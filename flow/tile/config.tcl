@@ -42,6 +42,24 @@ set scan_flop SDFHx1_ASAP7_75t
 set plain_flop DFFHQNx1_ASAP7_75t
 set chain_sweep_height 2.16         ;# eight rows a sweep
 
+# SPARE CELLS
+# Each cluster holds every kind, two of the inverter, flop and AO22 (a MUX2
+# with an inverter), a delay cell for hold and a constant one. Gates are LVT,
+# since a fix lands on a path that is already short of slack; flops, the
+# clock gate and the delay cell match the registers and the hold repair.
+set spare_cluster {
+    SDFHx1_ASAP7_75t_R 2  ICGx1_ASAP7_75t_R 1  INVx2_ASAP7_75t_L 2  BUFx4_ASAP7_75t_L 1
+    NAND2x1_ASAP7_75t_L 1  NOR2x1_ASAP7_75t_L 1  AOI21x1_ASAP7_75t_L 1  AOI22x1_ASAP7_75t_L 1
+    OAI21x1_ASAP7_75t_L 1  OAI22x1_ASAP7_75t_L 1  XOR2x2_ASAP7_75t_L 1  XNOR2x2_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 2  AO21x1_ASAP7_75t_L 1  OA21x2_ASAP7_75t_L 1  HB1xp67_ASAP7_75t_R 1
+    TIEHIx1_ASAP7_75t_R 1
+}
+set spare_columns 4
+set spare_rows 3
+set spare_prefix spare_
+set spare_options [list prefix $spare_prefix tie TIELOx1_ASAP7_75t_R tie_pin L tie_fanout 16 gap_sites 2 row_width 3.5 halo 0]
+set spare_clearance 5.0             ;# um to the readout cells and the clock root
+
 # PLACEMENT
 set place_density 0.62
 set readout_port_buffer BUFx2_ASAP7_75t_R

@@ -42,6 +42,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # POWER GRID
 source flow/tile/pdn.tcl
+
+# SPARE CELLS
+source flow/tile/spares.tcl
 check_supplies $report_dir/floorplan.grid -floorplanning
 
 write_db $build_dir/floorplan.odb

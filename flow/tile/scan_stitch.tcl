@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match ${scan_flop}_* [[$inst getMaster] getName]]} {
+    if {[string match ${scan_flop}_* [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
         lassign [$inst getLocation] x y
         lappend flops [list $inst $x $y]
     }

@@ -46,6 +46,25 @@ set margin_gap 0.2                  ;# between a margin's added M7 pair and the 
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# SPARE CELLS
+# Rows of clusters along the north strip, the south strip and the channel
+# between the tile rows, and two more in each margin and column channel
+# between those rows. The north clusters hold three flops, since most
+# registers are there.
+set spare_cluster {
+    SDFHx1_ASAP7_75t_R 1  ICGx1_ASAP7_75t_R 1  INVx2_ASAP7_75t_L 1  BUFx4_ASAP7_75t_L 1
+    NAND2x1_ASAP7_75t_L 1  NOR2x1_ASAP7_75t_L 1  AOI21x1_ASAP7_75t_L 1  AOI22x1_ASAP7_75t_L 1
+    OAI21x1_ASAP7_75t_L 1  OAI22x1_ASAP7_75t_L 1  XOR2x2_ASAP7_75t_L 1  XNOR2x2_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 1  AO21x1_ASAP7_75t_L 1  OA21x2_ASAP7_75t_L 1
+}
+set spare_north_cluster [string map {"SDFHx1_ASAP7_75t_R 1" "SDFHx1_ASAP7_75t_R 3"} $spare_cluster]
+set spare_north_count 12
+set spare_prefix spare_
+set spare_options [list prefix $spare_prefix tie TIELOx1_ASAP7_75t_R tie_pin L tie_fanout 16 gap_sites 2 row_width 3.5 \
+    halo $tile_halo]
+set spare_margin_width 2.0          ;# um a row of a cluster in the margins, clear of the port buffers
+set spare_clearance 5.0             ;# um to the clock ports
+
 # PLACEMENT
 set place_density 0.55
 set broadcast_centre 0.5            ;# share of the die width, for registers that feed every tile
@@ -62,7 +81,7 @@ set chain_sweep_height 2.16
 set chain_arrival_tolerance 5.0     ;# ps at FF, leaves taken as clocked together when restitched
 
 # CLOCK TREE
-set cts_max_skew 60
+set cts_max_skew 70                 ;# the builder keeps about 58 ps back for routing where it builds skew on purpose
 set routed_max_skew 40              ;# ps, the routed tree evened out to this
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L

@@ -73,6 +73,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 set m7_pitch [expr {$column_step / 12}]
 set m7_offset [expr {$tiles_x + $m7_pitch / 2 - $core_margin}]
 source flow/top/pdn.tcl
+
+# SPARE CELLS
+source flow/top/spares.tcl
 check_supplies $report_dir/floorplan.grid -floorplanning
 
 write_db $build_dir/floorplan.odb

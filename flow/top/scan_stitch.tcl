@@ -41,7 +41,7 @@ proc clock_port {iterm} {
 set core_flops {}
 set axi_flops {}
 foreach inst [$block getInsts] {
-    if {![string match ${scan_flop}_* [[$inst getMaster] getName]]} {
+    if {![string match ${scan_flop}_* [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
     lassign [$inst getLocation] x y

@@ -35,7 +35,7 @@ proc check_constrained_top {report} {
     }
     set kept {}
     set dropped {}
-    foreach line [split $gaps \n] {
+    foreach line [drop_spare_clocks [split $gaps \n]] {
         set port [get_ports -quiet [string trim $line]]
         if {[string match " *" $line] && [llength $port] && [get_property $port direction] eq "input"
                 && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
