@@ -5,14 +5,38 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set mode $::env(MODE)
 
+# The spare prefix is read from the level's layout settings as text, since
+# sourcing them makes the build's report folder.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : ($mode eq "top" ? "top" : "tile")}]
+set channel [open flow/$level/config.tcl]
+set settings [read $channel]
+close $channel
+if {![regexp -line {^set spare_prefix (\S+)\s*$} $settings -> spare_prefix]} {
+    error "flow/$level/config.tcl sets no spare_prefix"
+}
+
+proc is_spare {inst} {
+    string match ${::spare_prefix}* [$inst getName]
+}
+
 proc scan_flops {} {
     set flops {}
     foreach inst [$::block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
             lappend flops $inst
         }
     }
     return $flops
+}
+
+# Spare ties and port buffers are held with dont_touch, which is lifted here.
+proc reconnect {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
 }
 
 proc swap_scan_inputs {one other} {
@@ -85,19 +109,58 @@ switch $mode {
         puts "moved u_tile_5 6 um east and turned u_tile_2 to MX"
     }
     slvt {
-        # Every RVT buffer, inverter and simple gate on its SLVT twin.
+        # Every RVT buffer, inverter and simple gate on its SLVT twin, the
+        # spares left out since the check does not count them.
         set swapped 0
         foreach inst [$block getInsts] {
             set name [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|NAND|NOR|AND|OR|XOR|XNOR|AO|OA|AOI|OAI)\S*_ASAP7_75t_R$} $name]} {
+            if {[regexp {^(BUF|INV|NAND|NOR|AND|OR|XOR|XNOR|AO|OA|AOI|OAI)\S*_ASAP7_75t_R$} $name] && ![is_spare $inst]} {
                 set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
                 if {$twin ne "NULL"} {
+                    $inst setDoNotTouch 0
                     $inst swapMaster $twin
                     incr swapped
                 }
             }
         }
         puts "$swapped cells swapped to SLVT"
+    }
+    spares {
+        # One spare flop stitched into a chain before a scan flop, on its
+        # clock and scan enable, a second one clocked from the same net, and
+        # a spare gate named as a kind that it is not.
+        set spare_flops {}
+        set spare_gate ""
+        foreach inst [$block getInsts] {
+            set cell [[$inst getMaster] getName]
+            if {![is_spare $inst]} {
+                continue
+            }
+            if {[string match SDFH* $cell]} {
+                lappend spare_flops $inst
+            } elseif {$spare_gate eq "" && [string match NAND2* $cell]} {
+                set spare_gate $inst
+            }
+        }
+        if {[llength $spare_flops] < 2 || $spare_gate eq ""} {
+            error "[llength $spare_flops] spare flops and no spare NAND2 in $::env(DB)"
+        }
+        lassign $spare_flops stitched clocked
+        set flop [lindex [scan_flops] 100]
+        set scan_input [$flop findITerm SI]
+        set clock [[$flop findITerm CLK] getNet]
+        reconnect [$stitched findITerm SI] [$scan_input getNet]
+        reconnect [$stitched findITerm CLK] $clock
+        reconnect [$stitched findITerm SE] [[$flop findITerm SE] getNet]
+        set net [odb::dbNet_create $block [$stitched getName]_stitched]
+        [$stitched findITerm QN] connect $net
+        reconnect $scan_input $net
+        puts "stitched [$stitched getName] before [$flop getName]"
+        reconnect [$clocked findITerm CLK] $clock
+        puts "clocked [$clocked getName] from [$clock getName]"
+        set name [$spare_gate getName]
+        $spare_gate rename [regsub {_NAND2x1_\d+$} $name {_NOR2x1_9}]
+        puts "renamed $name to [$spare_gate getName]"
     }
     default {
         error "unknown MODE $mode"

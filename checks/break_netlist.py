@@ -3,20 +3,62 @@ import argparse
 import re
 import sys
 
+from netlists import spare_prefix
+
 SCAN_INPUT = re.compile(r"\.SI\(([^()]*)\)")
-SCAN_FLOP = re.compile(r"^\s*SDFH\w+_ASAP7_75t_\w+\s")
+KIT_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+\\?(\S+)")
+SPARE_PREFIXES = tuple({spare_prefix("tile"), spare_prefix("top")})
+
+
+def cells(lines, kind):
+    """Line ranges of the kit cells whose type starts with kind, as {name, first, last}, and those of the spares."""
+    found = []
+    spares = []
+    current = None
+    for index, line in enumerate(lines):
+        match = KIT_CELL.match(line)
+        if match and match.group(1).startswith(kind):
+            current = {"name": match.group(2), "first": index}
+        if current is not None and line.rstrip().endswith(");"):
+            current["last"] = index
+            (spares if current["name"].startswith(SPARE_PREFIXES) else found).append(current)
+            current = None
+    return found, spares
+
+
+def pin_net(lines, cell, pin):
+    for line in lines[cell["first"]:cell["last"] + 1]:
+        found = re.search(r"\." + pin + r"\(([^()]*)\)", line)
+        if found:
+            return found.group(1)
+    sys.exit(f"cell {cell['name']} has no {pin} net")
+
+
+def set_pin(lines, cell, pin, net):
+    pattern = re.compile(r"\." + pin + r"\([^()]*\)")
+    for index in range(cell["first"], cell["last"] + 1):
+        if pattern.search(lines[index]):
+            lines[index] = pattern.sub(lambda _: f".{pin}({net})", lines[index])
+            return
+    sys.exit(f"cell {cell['name']} has no {pin} pin")
+
+
+def add_pin(lines, cell, pin, net):
+    """Connects an open pin, which the netlist leaves out, to a new net."""
+    first = cell["first"]
+    lines[first] = lines[first].replace("(", f"(.{pin}({net}),\n    ", 1)
+    declaration = next(number for number, line in enumerate(lines) if re.match(r"^\s*wire\s", line))
+    lines.insert(declaration, f" wire {net};\n")
 
 
 def swap_scan_inputs(lines, first, second):
-    """Swaps the SI nets of two scan flops, counted in the netlist's order."""
+    """Swaps the SI nets of two scan flops, counted in the netlist's order without the spares."""
     places = []
-    inside = False
-    for index, line in enumerate(lines):
-        if SCAN_FLOP.match(line):
-            inside = True
-        if inside and SCAN_INPUT.search(line):
-            places.append(index)
-            inside = False
+    for flop in cells(lines, "SDFH")[0]:
+        for index in range(flop["first"], flop["last"] + 1):
+            if SCAN_INPUT.search(lines[index]):
+                places.append(index)
+                break
     if max(first, second) >= len(places):
         sys.exit(f"the netlist has only {len(places)} scan inputs")
     one, other = places[first], places[second]
@@ -25,6 +67,35 @@ def swap_scan_inputs(lines, first, second):
     lines[one] = SCAN_INPUT.sub(lambda _: f".SI({net_other})", lines[one])
     lines[other] = SCAN_INPUT.sub(lambda _: f".SI({net_one})", lines[other])
     return f"SI of scan flops {first} and {second} swapped ({net_one}, {net_other})"
+
+
+def stitch_spare(lines, index):
+    """Puts the first spare flop on the chain just before a scan flop, on its clock and scan enable."""
+    flops, spares = cells(lines, "SDFH")
+    if not spares:
+        sys.exit("the netlist has no spare flops")
+    if index >= len(flops):
+        sys.exit(f"the netlist has only {len(flops)} scan flops")
+    flop, spare = flops[index], spares[0]
+    net = f"{spare['name']}_stitched"
+    chain = pin_net(lines, flop, "SI")
+    for pin, source in (("SI", chain), ("CLK", pin_net(lines, flop, "CLK")), ("SE", pin_net(lines, flop, "SE"))):
+        set_pin(lines, spare, pin, source)
+    set_pin(lines, flop, "SI", net)
+    add_pin(lines, spare, "QN", net)
+    return f"spare flop {spare['name']} stitched before {flop['name']} on {chain.strip()}"
+
+
+def use_spare(lines):
+    """Drives the input of the first spare buffer from the first spare inverter."""
+    inverter = next(iter(cells(lines, "INV")[1]), None)
+    buffer = next(iter(cells(lines, "BUF")[1]), None)
+    if inverter is None or buffer is None:
+        sys.exit("the netlist has no spare inverter and buffer")
+    net = f"{inverter['name']}_used"
+    set_pin(lines, buffer, "A", net)
+    add_pin(lines, inverter, "Y", net)
+    return f"spare {inverter['name']} drives {buffer['name']}"
 
 
 def cut_net(lines, net, only):
@@ -49,6 +120,8 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--swap-scan-inputs", nargs=2, type=int, metavar="INDEX")
+    parser.add_argument("--stitch-spare", type=int, metavar="INDEX", help="before this scan flop")
+    parser.add_argument("--use-spare", action="store_true", help="one spare cell driving another")
     parser.add_argument("--cut", metavar="NET")
     parser.add_argument("--pin", type=int, metavar="INDEX", help="cut only this pin of the net")
     arguments = parser.parse_args()
@@ -56,6 +129,10 @@ def main():
         lines = handle.readlines()
     if arguments.swap_scan_inputs:
         change = swap_scan_inputs(lines, *arguments.swap_scan_inputs)
+    elif arguments.stitch_spare is not None:
+        change = stitch_spare(lines, arguments.stitch_spare)
+    elif arguments.use_spare:
+        change = use_spare(lines)
     elif arguments.cut:
         change = cut_net(lines, arguments.cut, arguments.pin)
     else:

@@ -30,6 +30,16 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# SPARE PREFIX
+# Read from the level's layout settings as text, since sourcing them makes
+# the build's report folder.
+set channel [open flow/$level/config.tcl]
+set settings [read $channel]
+close $channel
+if {![regexp -line {^set spare_prefix (\S+)\s*$} $settings -> spare_prefix]} {
+    fail "flow/$level/config.tcl sets no spare_prefix"
+}
+
 # SYNTHESIZED NETLIST
 # Every instance line of the netlist ends with the opening parenthesis of its
 # connections. Escaped names lose their backslash, as in the database.
@@ -120,6 +130,7 @@ set classes {
     ports       "port buffers"
     taps        "taps"
     ties        "ties"
+    spares      "spare cells and their ties"
     tiles       "tiles"
     unclassified "unclassified"
 }
@@ -129,6 +140,8 @@ foreach {key label} $classes {
 }
 set scan_swapped 0
 set scan_area 0.0
+set spare_kinds [dict create]
+set misnamed_spares {}
 set kept [dict create]
 set class_of [dict create]
 set unclassified_names {}
@@ -152,6 +165,16 @@ foreach entry $placed {
             }
         } else {
             set class logic
+        }
+    } elseif {[string match ${spare_prefix}* $name]} {
+        # Spares are named by cluster, kind and number. The kind is the cell
+        # without its library suffix, and a tie cell may also go as tie.
+        if {[regexp "^${spare_prefix}c\\d+_(\\w+)_\\d+\$" $name -> kind]
+                && ($kind eq "tie" ? [string match TIE* $cell] : [string match ${kind}_ASAP7_75t_* $cell])} {
+            set class spares
+            dict incr spare_kinds $kind
+        } else {
+            lappend misnamed_spares "$name is $cell"
         }
     } elseif {$type eq "CORE_WELLTAP" || [string match TAPCELL* $cell]} {
         set class taps
@@ -208,6 +231,7 @@ foreach {key label} $classes {
     }
 }
 set without_taps [expr {$cells - $count(taps)}]
+set bare [expr {$without_taps - $count(spares)}]
 set unclassified_share [expr {$cells ? 100.0 * $count(unclassified) / $cells : 100.0}]
 
 # REPEATER TREES
@@ -405,13 +429,14 @@ foreach root [dict keys $roots] {
 
 # THRESHOLDS
 # Counted as the SLVT check counts: standard cells and ties, without taps,
-# fill and tiles.
+# fill, tiles and spares.
 set slvt_cells 0
 set vt_cells 0
 foreach entry $placed {
     lassign $entry inst name master
     set cell [$master getName]
-    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(TAPCELL|FILLER|DECAP)} $cell]
+            || [string match ${spare_prefix}* $name]} {
         continue
     }
     incr vt_cells
@@ -445,6 +470,7 @@ foreach {key label} $classes {
 }
 puts $channel [format "%-36s %8d %11.1f" "cells without fill" $cells $cells_area]
 puts $channel [format "%-36s %8d" "cells without fill and taps" $without_taps]
+puts $channel [format "%-36s %8d" "cells without fill, taps and spares" $bare]
 puts $channel [format "%-36s %8d %11.1f" "fill" $fill_cells $fill_area]
 puts $channel [format "%-36s %8d" "all instances" [expr {$cells + $fill_cells + $count(tiles)}]]
 puts $channel ""
@@ -455,6 +481,19 @@ puts $channel "scan swap: $scan_swapped synthesized flops on scan flops under th
 puts $channel "placer's buffers: rebufferN below index $port_first, the first port buffer"
 puts $channel "unclassified: $count(unclassified) ([format %.3f $unclassified_share]%, limit $unclassified_limit%)"
 foreach name [lrange $unclassified_names 0 19] {
+    puts $channel "  $name"
+}
+
+puts $channel ""
+puts $channel "SPARES"
+puts $channel "Cells named ${spare_prefix}c<cluster>_<kind>_<number>, with a kind that matches the cell."
+puts $channel "Other names with the prefix are unclassified and fail the check."
+foreach kind [lsort -dictionary [dict keys $spare_kinds]] {
+    puts $channel [format "  %-28s %6d" $kind [dict get $spare_kinds $kind]]
+}
+puts $channel [format "  %-28s %6d" total $count(spares)]
+puts $channel "misnamed spares: [llength $misnamed_spares]"
+foreach name [lrange $misnamed_spares 0 19] {
     puts $channel "  $name"
 }
 
@@ -548,12 +587,16 @@ if {$level eq "top"} {
             dict incr totals all_tile $tile_count_row
             dict incr totals all_top $top_count
             if {$key ne "taps"} {
+                dict incr totals untapped_tile $tile_count_row
+                dict incr totals untapped_top $top_count
+            }
+            if {$key ni {taps spares}} {
                 dict incr totals bare_tile $tile_count_row
                 dict incr totals bare_top $top_count
             }
         }
     }
-    foreach {label kind} {"cells without fill" all "cells without fill and taps" bare} {
+    foreach {label kind} {"cells without fill" all "cells without fill and taps" untapped "cells without fill, taps and spares" bare} {
         set tile_total [dict get $totals ${kind}_tile]
         set top_total [dict get $totals ${kind}_top]
         puts $channel [format "%-36s %8d %8d %8d %9d" $label $tile_total [expr {8 * $tile_total}] $top_total \
@@ -563,9 +606,12 @@ if {$level eq "top"} {
     set design_bare [expr {8 * [dict get $totals bare_tile] + [dict get $totals bare_top]}]
     set design_synth [expr {8 * [lindex [dict get $tile_figures synthesized] 0] + $synth_cells}]
     set design_hold [expr {8 * [lindex [dict get $tile_figures hold] 0] + $count(hold)}]
+    set tile_spares [lindex [dict get $tile_figures spares] 0]
+    set design_spares [expr {8 * $tile_spares + $count(spares)}]
     puts $channel ""
     puts $channel "hold buffers in the design: $design_hold (limit $hold_limit)"
-    puts $channel "cells without fill and taps in the design: $design_bare (limit $cell_limit)"
+    puts $channel "cells without fill, taps and spares in the design: $design_bare (limit $cell_limit)"
+    puts $channel "spares in the design: $design_spares, $tile_spares a tile and $count(spares) at the top, not counted to the limit"
     close $channel
 }
 
@@ -574,22 +620,26 @@ set over {}
 if {$unclassified_share > $unclassified_limit} {
     lappend over "unclassified cells"
 }
-set summary "$cells cells without fill ($without_taps without taps) from $synth_cells synthesized,\
-    unclassified $count(unclassified)"
+set summary "$cells cells without fill ($without_taps without taps, $bare without taps and spares) from $synth_cells synthesized,\
+    unclassified $count(unclassified), spares $count(spares)"
 if {$level eq "top"} {
     if {$design_hold > $hold_limit} {
         lappend over "hold buffers"
     }
     if {$design_bare > $cell_limit} {
-        lappend over "cells without taps"
+        lappend over "cells without taps and spares"
     }
-    append summary ", design $design_cells ($design_bare without taps, limit $cell_limit) from $design_synth synthesized"
+    append summary ", design $design_cells ($design_bare without taps and spares, limit $cell_limit) from $design_synth synthesized"
+    append summary ", spares $tile_spares a tile ([expr {8 * $tile_spares}] in the tiles) and $count(spares) at the top"
     append summary ", $design_hold hold buffers in the design (limit $hold_limit)"
     append summary ", $broadcast_repeaters repeaters on trees to all tiles"
 }
-set verdict [expr {[llength $over] ? "FAIL" : "PASS"}]
+set verdict [expr {[llength $over] || [llength $misnamed_spares] ? "FAIL" : "PASS"}]
 if {[llength $over]} {
     set summary "[join $over { and }] over the limit, $summary"
+}
+if {[llength $misnamed_spares]} {
+    set summary "misnamed spares [llength $misnamed_spares], first [lindex $misnamed_spares 0], $summary"
 }
 puts "cell-classes $level: $verdict, $summary, see $report"
 if {$verdict ne "PASS"} {

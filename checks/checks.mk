@@ -251,11 +251,18 @@ BAD_RUNS = \
 	"cell-classes CLASSES_TOP_SYNTH=$(TILE)/synth/gtl_tile.v" \
 	"cell-classes CLASSES_TILE_COUNTS=$(CHECK_BAD)/tile.more_hold.counts" \
 	"cell-classes CLASSES_TILE_COUNTS=$(CHECK_BAD)/tile.more_cells.counts" \
-	"hold-paths HOLD_TOP_SDC=$(CHECK_BAD)/gtl_top.hold30.sdc"
+	"hold-paths HOLD_TOP_SDC=$(CHECK_BAD)/gtl_top.hold30.sdc" \
+	"check-floorplan LEVEL=tile FLOORPLAN_DB=$(CHECK_BAD)/gtl_tile.spares.odb FLOORPLAN_ROUTED=" \
+	"scan-shift LEVEL=tile SCAN_NETLIST=$(CHECK_BAD)/gtl_tile.spare_stitched.v" \
+	"four-state LEVEL=tile FOUR_STATE_NETLIST=$(CHECK_BAD)/gtl_tile.spare_stitched.v" \
+	"cell-classes CLASSES_TILE_DB=$(CHECK_BAD)/gtl_tile.spares.odb" \
+	"cell-classes CLASSES_TILE_COUNTS=$(CHECK_BAD)/tile.no_spares.counts" \
+	"flat-timing FLAT_TILE_NETLIST=$(CHECK_BAD)/gtl_tile.spare_used.v" \
+	$(SPARES_BAD_RUNS)
 
 checks-bad:
 	@mkdir -p $(CHECK_BAD); \
-	for mode in tile slvt; do \
+	for mode in tile slvt spares; do \
 	    MODE=$$mode DB=$(TILE)/place.odb OUT=$(CHECK_BAD)/gtl_tile.$${mode/tile/faults}.odb THREADS=$(CHECK_THREADS) \
 	        $(PNR) checks/break_layout.tcl > $(CHECK_BAD)/break_$$mode.log 2>&1 || exit 1; \
 	done; \
@@ -264,11 +271,14 @@ checks-bad:
 	sed -e 's/^set utilization 0.52/set utilization 0.60/' -e 's/^set aspect 1.6 /set aspect 1.3 /' \
 	    -e 's/^set signal_layers M2-M6/set signal_layers M2-M7/' flow/tile/config.tcl > $(CHECK_BAD)/tile_config.tcl; \
 	python3 checks/break_netlist.py $(BAD_TILE_NETLIST) $(CHECK_BAD)/gtl_tile.swapped.v --swap-scan-inputs 100 3000 > /dev/null; \
+	python3 checks/break_netlist.py $(BAD_TILE_NETLIST) $(CHECK_BAD)/gtl_tile.spare_stitched.v --stitch-spare 100 > /dev/null || exit 1; \
+	python3 checks/break_netlist.py $(TILE)/final.v $(CHECK_BAD)/gtl_tile.spare_used.v --use-spare > /dev/null || exit 1; \
 	python3 checks/break_netlist.py $(TILE)/synth/gtl_tile.v $(CHECK_BAD)/gtl_tile.reset_cut.v --cut rst_n > /dev/null; \
 	python3 checks/break_netlist.py $(TOP)/synth/gtl_top.v $(CHECK_BAD)/gtl_top.reset_cut.v --cut s_axi_aresetn > /dev/null; \
 	sed 's/^set period 831.6$$/set period 600.0/' constraints/gtl_top.func.sdc > $(CHECK_BAD)/gtl_top.fast.sdc; \
 	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 30 /' constraints/gtl_top.func.sdc > $(CHECK_BAD)/gtl_top.hold30.sdc; \
 	grep -q 'hold 30 ' $(CHECK_BAD)/gtl_top.hold30.sdc || exit 1; \
+	$(spares_bad_copies); \
 	LEVEL=tile DB=$(CLASSES_TILE_DB) SYNTH=$(CLASSES_TILE_SYNTH) REPORT=$(CHECK_BAD)/tile_classes.rpt \
 	    COUNTS=$(CHECK_BAD)/tile.counts THREADS=$(CHECK_THREADS) \
 	    $(PNR) checks/cell_classes.tcl > $(CHECK_BAD)/tile_classes.log 2>&1 \
@@ -279,6 +289,7 @@ checks-bad:
 	added=$$(( $(CLASSES_CELL_LIMIT) / 8 + 1 )); \
 	awk -v added=$$added '$$1 == "repeaters" {$$2 += added} {print}' \
 	    $(CHECK_BAD)/tile.counts > $(CHECK_BAD)/tile.more_cells.counts; \
+	awk '$$1 != "spares"' $(CHECK_BAD)/tile.counts > $(CHECK_BAD)/tile.no_spares.counts; \
 	test -f $(IR_DIR)/top.VSS.csv || $(MAKE) --no-print-directory ir-maps > $(CHECK_BAD)/ir_maps.log 2>&1; \
 	rm -rf $(BAD_IR_DIR) && mkdir -p $(BAD_IR_DIR); \
 	for file in $(BAD_IR_FILES); do \
@@ -376,6 +387,94 @@ hold-paths:
 	done; \
 	if [ $$status -eq 0 ]; then echo "hold-paths: PASS ($$result)"; else echo "hold-paths: FAIL ($$result)"; fi; \
 	exit $$status
+
+# SPARE CELLS
+# Spares by kind at each level, and the reach in um from any other cell to
+# the nearest cluster that holds every kind. The tile has 12 clusters, each
+# with two flops, inverters and AO22s, a delay cell, a constant one and one
+# of every other kind. The top has 40 clusters of one of every kind, with
+# three flops in each of its 12 north clusters.
+SPARES_TILE_KINDS = SDFHx1:24 ICGx1:12 INVx2:24 BUFx4:12 NAND2x1:12 NOR2x1:12 AOI21x1:12 AOI22x1:12 \
+	OAI21x1:12 OAI22x1:12 XOR2x2:12 XNOR2x2:12 AO22x1:24 AO21x1:12 OA21x2:12 HB1xp67:12 TIEHIx1:12
+SPARES_TOP_KINDS = SDFHx1:64 ICGx1:40 INVx2:40 BUFx4:40 NAND2x1:40 NOR2x1:40 AOI21x1:40 AOI22x1:40 \
+	OAI21x1:40 OAI22x1:40 XOR2x2:40 XNOR2x2:40 AO22x1:40 AO21x1:40 OA21x2:40
+SPARES_TILE_PARTIAL =
+SPARES_TOP_PARTIAL =
+SPARES_TILE_REACH = 30
+SPARES_TOP_REACH = 40
+SPARES_TIE_FANOUT = 16
+SPARES_DEF ?= $(LEVEL_DIR)/final.def
+SPARES_BLOCK_LEF ?= $(TILE)/views/gtl_tile.lef
+SPARES_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(if $(filter top,$(LEVEL)),$(SPARES_BLOCK_LEF))
+SPARES_LEVEL = $(if $(filter top,$(LEVEL)),TOP,TILE)
+SPARES_OUT = $(CHECKS)/$(LEVEL)/spares.$(basename $(notdir $(SPARES_DEF)))
+
+.PHONY: check-spares check-spares-bad
+
+check-spares:
+	$(check_level)
+	@status=0; \
+	$(call run_check,check-spares,$(SPARES_OUT).log,\
+	    python3 checks/spares.py --level $(LEVEL) --def $(SPARES_DEF) --lef $(SPARES_LEFS) \
+	    --kinds "$(SPARES_$(SPARES_LEVEL)_KINDS)" --reach $(SPARES_$(SPARES_LEVEL)_REACH) \
+	    --tie-fanout $(SPARES_TIE_FANOUT) --partial $(SPARES_$(SPARES_LEVEL)_PARTIAL) --report $(SPARES_OUT).rpt); \
+	exit $$status
+
+# Broken copies of the tile's DEF: one whole cluster taken out with its tie
+# nets, and the first tied spare input taken off its tie. The section counts
+# are lowered by what is taken out, so that the copy still reads. A tie cell
+# is told by its name, whether it carries tie or its master's kind.
+SPARES_BAD_DEF ?= $(TILE)/final.def
+SPARES_BAD_CLUSTER = c00
+SPARES_BAD_RUNS = \
+	"check-spares LEVEL=tile SPARES_DEF=$(CHECK_BAD)/gtl_tile.no_cluster.def" \
+	"check-spares LEVEL=tile SPARES_DEF=$(CHECK_BAD)/gtl_tile.floating_input.def"
+
+spares_bad_copies = mkdir -p $(CHECK_BAD); \
+	awk -v prefix=spare_$(SPARES_BAD_CLUSTER)_ ' \
+	    FNR == 1 {pass++; section = ""; skip = 0} \
+	    $$1 == "COMPONENTS" || $$1 == "NETS" {section = $$1} \
+	    $$1 == "END" && ($$2 == "COMPONENTS" || $$2 == "NETS") {section = ""} \
+	    $$1 == "-" {dropped = index($$2, section == "NETS" ? prefix "tie_" : prefix) == 1 && section != ""} \
+	    pass == 1 {if ($$1 == "-" && dropped) count[section]++; next} \
+	    skip {skip = $$NF !~ /;$$/; next} \
+	    $$1 == "COMPONENTS" || $$1 == "NETS" {print $$1, $$2 - count[$$1], ";"; next} \
+	    $$1 == "-" && dropped {skip = $$NF !~ /;$$/; next} \
+	    section == "NETS" {gsub("\\( " prefix "[^ ]+ [^ ]+ \\) ?", "")} \
+	    {print} \
+	    END {if (!count["COMPONENTS"]) exit 1}' \
+	    $(SPARES_BAD_DEF) $(SPARES_BAD_DEF) > $(CHECK_BAD)/gtl_tile.no_cluster.def \
+	    || { echo "$@: no cluster $(SPARES_BAD_CLUSTER) in $(SPARES_BAD_DEF)"; exit 1; }; \
+	awk ' \
+	    $$1 == "NETS" {section = 1} \
+	    $$1 == "END" && $$2 == "NETS" {section = 0} \
+	    section && $$1 == "-" {tie = $$2 ~ /^spare_c[0-9][0-9]_tie_[0-9]+$$/} \
+	    section && tie && !done { \
+	        for (i = 1; i + 3 <= NF; i++) \
+	            if ($$i == "(" && $$(i + 1) ~ /^spare_c[0-9][0-9]_/ && $$(i + 1) !~ /_(tie|TIE[A-Z]+x[0-9]+)_[0-9]+$$/ && $$(i + 3) == ")") { \
+	                $$i = $$(i + 1) = $$(i + 2) = $$(i + 3) = ""; done = 1; break \
+	            } \
+	    } \
+	    {print} \
+	    END {if (!done) exit 1}' \
+	    $(SPARES_BAD_DEF) > $(CHECK_BAD)/gtl_tile.floating_input.def \
+	    || { echo "$@: no tied spare input in $(SPARES_BAD_DEF)"; exit 1; }
+
+check-spares-bad:
+	@$(spares_bad_copies); \
+	total=0; caught=0; \
+	for run in $(SPARES_BAD_RUNS); do \
+	    total=$$((total + 1)); \
+	    if $(MAKE) --no-print-directory $$run CHECKS=$(CHECK_BAD)/runs > $(CHECK_BAD)/spares_run_$$total.log 2>&1; then \
+	        echo "NOT CAUGHT: $$run"; \
+	    else \
+	        caught=$$((caught + 1)); \
+	        echo "caught: $$(grep -E '^check-spares [a-z]+: FAIL' $(CHECK_BAD)/spares_run_$$total.log | tail -1)"; \
+	    fi; \
+	done; \
+	echo "check-spares-bad: $$caught of $$total broken inputs caught"; \
+	[ $$caught -eq $$total ]
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL :=

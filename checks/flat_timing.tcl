@@ -24,8 +24,30 @@ read_spef $::env(TOP_SPEF)
 
 # A driver left without parasitics would be timed as if it had no wire. Tie
 # cells and drivers of nets with no load carry no path and are not counted.
+# The open outputs of the spare cells are among the latter and are counted
+# apart by the prefix that both levels give them.
+set spare_prefixes {}
+foreach level {tile top} {
+    set channel [open flow/$level/config.tcl]
+    set settings [read $channel]
+    close $channel
+    if {![regexp -line {^set spare_prefix (\S+)\s*$} $settings -> prefix]} {
+        error "flow/$level/config.tcl sets no spare_prefix"
+    }
+    lappend spare_prefixes $prefix
+}
+proc is_spare_pin {name} {
+    foreach prefix $::spare_prefixes {
+        if {[string match ${prefix}* [lindex [split $name /] end-1]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing {}
+set skipped [dict create ties 0 spares 0 unloaded 0]
 foreach name [lrange [split $annotation \n] 1 end] {
     set name [string trim $name]
     if {$name eq "" || [string match Found* $name]} {
@@ -34,6 +56,7 @@ foreach name [lrange [split $annotation \n] 1 end] {
     set pin [get_pins -quiet $name]
     if {[llength $pin]} {
         if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            dict incr skipped ties
             continue
         }
         set net [get_nets -quiet -of_objects $pin]
@@ -45,11 +68,19 @@ foreach name [lrange [split $annotation \n] 1 end] {
     set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input"] : {}}]
     if {[llength $loads]} {
         lappend missing $name
+    } elseif {[is_spare_pin $name]} {
+        dict incr skipped spares
+    } else {
+        dict incr skipped unloaded
     }
 }
 if {[llength $missing]} {
     error "[llength $missing] drivers with loads have no parasitics, first [lindex $missing 0]"
 }
+set annotation_line [format "drivers without parasitics, none with loads: %d spare outputs (%s), %d tie cells, %d others" \
+    [dict get $skipped spares] [join [lmap prefix [lsort -unique $spare_prefixes] { string cat $prefix * }] {, }] \
+    [dict get $skipped ties] [dict get $skipped unloaded]]
+puts $annotation_line
 
 # CONSTRAINTS
 # Behind the clock trees the port budgets count from the mean register arrival.
@@ -73,9 +104,11 @@ set report $::env(REPORT)
 file mkdir [file dirname $report]
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-set summary [format "worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+set summary [format "worst setup %.1f ps, worst hold %.1f ps, %d open spare outputs without parasitics" $setup $hold \
+    [dict get $skipped spares]]
 set channel [open $report w]
 puts $channel "$corner: $summary"
+puts $channel $annotation_line
 close $channel
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $report

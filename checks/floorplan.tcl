@@ -80,6 +80,26 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 figure [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
+# SPARE CELLS
+# Spares are placed in the floorplan, so they are in no synthesized netlist.
+if {![info exists spare_prefix] || $spare_prefix eq ""} {
+    error "$::env(CONFIG) sets no spare_prefix"
+}
+
+proc is_spare {inst} {
+    string match ${::spare_prefix}* [$inst getName]
+}
+
+set spare_cells 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {[is_spare $inst]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + [area_um2 [$inst getMaster]]}]
+    }
+}
+figure [format "spares: %d cells, %.1f um2" $spare_cells $spare_area]
+
 # UTILIZATION
 # The synthesized netlist is read as text: the database holds only the cells
 # after repair, and one session can hold only one design. Every plain flop is
@@ -115,9 +135,12 @@ if {$level eq "tile"} {
         fault [format "starting utilization %.2f%% is outside 52%% +/- %.1f points" $starting $tolerance_points]
     }
 
+    set with_spares [expr {100.0 * ($cell_area + $spare_area) / ($core_width * $core_height)}]
+    figure [format "utilization with spares %.2f%%" $with_spares]
+
     set core_aspect [expr {$core_width / $core_height}]
     figure [format "core aspect %.3f" $core_aspect]
-    lappend summary [format "utilization %.1f%%" $starting] [format "aspect %.2f" $core_aspect]
+    lappend summary [format "utilization %.1f%% (%.1f%% with spares)" $starting $with_spares] [format "aspect %.2f" $core_aspect]
     if {abs($core_aspect - 1.6) > $aspect_tolerance} {
         fault [format "core aspect %.3f is not 1.6 +/- %.2f" $core_aspect $aspect_tolerance]
     }
@@ -283,16 +306,24 @@ proc is_synchronizer {inst} {
     expr {[$inst findITerm RESETN] ne "NULL" || [string match *reset_sync* [$inst getName]]}
 }
 
+proc is_flop {inst} {
+    regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]
+}
+
 set scan_flops {}
 set synchronizers {}
 set unscanned {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-    set cell [[$inst getMaster] getName]
-    if {[is_scan_flop $inst]} {
+    if {[is_spare $inst]} {
+        if {[is_flop $inst]} {
+            lappend spare_flops $inst
+        }
+    } elseif {[is_scan_flop $inst]} {
         lappend scan_flops $inst
     } elseif {[is_synchronizer $inst]} {
         lappend synchronizers $inst
-    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
+    } elseif {[is_flop $inst]} {
         lappend unscanned [$inst getName]
     }
 }
@@ -448,7 +479,7 @@ foreach index $own_chains {
         fault "chain $index holds $length flops, over $longest_chain"
     }
     foreach flop $result {
-        dict incr chained $flop
+        dict set chained $flop $index
     }
     set last [lindex $result end]
     if {[is_synchronizer $last]} {
@@ -473,7 +504,12 @@ foreach index $own_chains {
 figure "chains [join $own_chains {, }]: [join $lengths {, }] flops"
 lappend summary "chains of [join $lengths /] flops"
 
-set missed [expr {[llength $scan_flops] - [dict size $chained]}]
+set missed 0
+foreach inst $scan_flops {
+    if {![dict exists $chained $inst]} {
+        incr missed
+    }
+}
 if {$missed} {
     fault "$missed scan flops are on no chain"
 }
@@ -482,6 +518,70 @@ foreach inst $synchronizers {
         fault "synchronizer flop [$inst getName] is on a chain"
     }
 }
+
+# SPARE FLOPS
+# A spare flop keeps SI and CLK on tie cells and QN off the chains. Spare
+# clock gates are held to the same rule at CLK.
+proc live_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach port [$net getBTerms] {
+        return "port [$port getName]"
+    }
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[$other isOutputSignal] && ![string match TIE* [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$other getMTerm] getName]"
+        }
+    }
+    return ""
+}
+
+proc check_spare_clock {inst kind} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        fault "spare $kind [$inst getName] has no CLK pin"
+        return
+    }
+    set driver [live_driver $pin]
+    if {$driver ne ""} {
+        set root [clock_root $pin]
+        set source [expr {$root eq "" || $driver eq "port $root" ? "" : ", clock from port $root"}]
+        fault "spare $kind [$inst getName] has its CLK on [[$pin getNet] getName] from $driver$source"
+    }
+}
+
+set spare_faults [llength $faults]
+foreach inst $spare_flops {
+    set name [$inst getName]
+    if {[dict exists $chained $inst]} {
+        fault "spare flop $name is on chain [dict get $chained $inst]"
+        continue
+    }
+    set driver [live_driver [$inst findITerm SI]]
+    if {$driver ne ""} {
+        fault "spare flop $name takes SI from $driver"
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL" && [llength [chain_ends $net 0]]} {
+        fault "spare flop $name drives a chain from QN on [$net getName]"
+    }
+    check_spare_clock $inst flop
+}
+foreach inst [$block getInsts] {
+    if {[is_spare $inst] && [string match ICG* [[$inst getMaster] getName]]} {
+        check_spare_clock $inst "clock gate"
+    }
+}
+set spare_faults [expr {[llength $faults] - $spare_faults}]
+if {$spare_faults} {
+    figure "[llength $spare_flops] spare flops, $spare_faults faults on chains or clocks"
+} else {
+    figure "[llength $spare_flops] spare flops, on no chain and no clock"
+}
+lappend summary "[llength $spare_flops] spare flops on no chain"
 
 # TILES
 if {$level eq "top"} {

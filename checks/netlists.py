@@ -4,14 +4,56 @@ import re
 import shlex
 import subprocess
 
+FLOW_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow")
 MODEL_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
 MODEL_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 THRESHOLD = re.compile(r"_ASAP7_75t_(?:L|SL)\b")
 INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*_ASAP7_75t_R)\s+(\S+)\s*\((.*)$")
+KIT_INSTANCE = re.compile(r"^\s*([A-Za-z]\w*_ASAP7_75t_(?:R|L|SL))\s+\\?(\S+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+SPARE_PREFIX = re.compile(r"^set spare_prefix (\S+)\s*$", re.M)
 
 
 class CheckError(Exception):
     pass
+
+
+def spare_prefix(level):
+    """The name prefix of the spare cells, from the level's layout settings.
+
+    The settings are read as text, since sourcing them makes the build's
+    report folder.
+    """
+    path = os.path.join(FLOW_DIR, level, "config.tcl")
+    if not os.path.isfile(path):
+        raise CheckError(f"layout settings {path} are missing")
+    with open(path) as handle:
+        found = SPARE_PREFIX.search(handle.read())
+    if not found:
+        raise CheckError(f"{path} sets no spare_prefix")
+    return found.group(1)
+
+
+def kit_instances(path):
+    """Kit cells of a netlist as (cell, name, {pin: net}), with open pins left out."""
+    if not os.path.isfile(path):
+        raise CheckError(f"netlist {path} is missing")
+    with open(path) as handle:
+        text = handle.read()
+    instances = []
+    for cell, name, body in KIT_INSTANCE.findall(text):
+        pins = {pin: net for pin, net in CONNECTION.findall(body) if net}
+        instances.append((cell, name, pins))
+    if not instances:
+        raise CheckError(f"no kit cells in {path}")
+    return instances
+
+
+def spare_flops(instances, prefix):
+    """The spare flops of a netlist, and those whose QN drives a net."""
+    spares = [(name, pins) for cell, name, pins in instances if name.startswith(prefix) and cell.startswith("SDF")]
+    driving = [(name, pins["QN"]) for name, pins in spares if "QN" in pins]
+    return spares, driving
 
 
 def kit_models():

@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-from netlists import CheckError, prepare, simulate
+from netlists import CheckError, kit_instances, prepare, simulate, spare_flops, spare_prefix
 
 CHAIN_LINE = re.compile(r"^scan chain (\d+): (\d+) flops$", re.M)
 MARGIN = 200                         # cycles of pattern behind the longest chain
@@ -43,6 +43,29 @@ def expected_lengths(arguments):
     lengths = {4 * index + chain: tile[chain] for index in range(8) for chain in range(4)}
     lengths.update(top)
     return lengths
+
+
+def count_flops(netlist, level, chain_total):
+    """Counts a level's scan flops against its chains, with the spare flops set apart.
+
+    A spare flop is off the chains when its SI is on a tie cell and its QN is open.
+    Returns the spare count, a report line and the faults.
+    """
+    prefix = spare_prefix(level)
+    instances = kit_instances(netlist)
+    ties = {net for cell, name, pins in instances if cell.startswith("TIE") for net in pins.values()}
+    flops = sum(1 for cell, name, pins in instances if cell.startswith("SDF"))
+    spares, driving = spare_flops(instances, prefix)
+    faults = [f"{level}: spare flop {name} drives {net} from QN" for name, net in driving]
+    for name, pins in spares:
+        if "SI" in pins and pins["SI"] not in ties:
+            faults.append(f"{level}: spare flop {name} takes SI from {pins['SI']}, which no tie cell drives")
+    chained = flops - len(spares)
+    if chained != chain_total:
+        faults.append(f"{level}: {chained} scan flops besides the spares, but the chains hold {chain_total}")
+    line = (f"{level} netlist: {flops} scan flops, {len(spares)} of them spares ({prefix}*) set apart,"
+            f" {chained} against {chain_total} on the chains")
+    return len(spares), line, faults
 
 
 def read_trace(output, chains, cycles):
@@ -104,6 +127,12 @@ def main():
         netlists = [arguments.netlist]
         if arguments.level == "top":
             netlists.append(arguments.tile_netlist)
+        tile_total = sum(lengths[chain] for chain in range(4))
+        if arguments.level == "tile":
+            counts = [count_flops(arguments.netlist, "tile", tile_total)]
+        else:
+            counts = [count_flops(arguments.netlist, "top", sum(lengths[chain] for chain in range(32, 36))),
+                      count_flops(arguments.tile_netlist, "tile", tile_total)]
         bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), f"scan_shift_{arguments.level}_tb.sv")
         files = prepare(netlists, arguments.folder) + [bench]
         status, output = simulate(arguments.sim, files, f"scan_shift_{arguments.level}_tb",
@@ -115,22 +144,33 @@ def main():
         print(f"{name}: FAIL, {error}")
         return 1
 
+    # FLOP COUNTS
+    count_faults = [fault for spares, line, level_faults in counts for fault in level_faults]
+    report = [f"netlist {arguments.netlist}"] + [line for spares, line, level_faults in counts]
+    report += [f"{cycles} shift cycles", ""]
+
+    # CHAINS
     faults = []
-    report = [f"netlist {arguments.netlist}", f"{cycles} shift cycles", ""]
     for chain in sorted(lengths):
         measured, fault = judge(chain, lengths[chain], inputs, outputs)
         report.append(f"chain {chain:2d}: stitched {lengths[chain]:5d}, measured {measured}, {fault or 'shifts'}")
         if fault:
             faults.append(f"chain {chain}: {fault}")
+    report += [""] + [f"FAULT {fault}" for fault in count_faults + faults]
     with open(os.path.join(arguments.folder, "scan_shift.rpt"), "w") as out:
         out.write("\n".join(report) + "\n")
-    for fault in faults:
+    for fault in count_faults + faults:
         print(f"FAULT {fault}")
-    if faults:
-        print(f"{name}: FAIL, {len(faults)} of {chains} chains, see {arguments.folder}/scan_shift.rpt")
+    if count_faults or faults:
+        counted = f", {len(count_faults)} flop count and spare faults" if count_faults else ""
+        print(f"{name}: FAIL, {len(faults)} of {chains} chains{counted}, see {arguments.folder}/scan_shift.rpt")
         return 1
+    if arguments.level == "tile":
+        spares = f"{counts[0][0]} spare flops"
+    else:
+        spares = f"{counts[0][0]} spare flops at the top and {counts[1][0]} in the tile"
     print(f"{name}: PASS, {chains} chains of {min(lengths.values())} to {max(lengths.values())} flops "
-          f"shift with the stitched length and polarity")
+          f"shift with the stitched length and polarity, {spares} on no chain")
     return 0
 
 

@@ -3,10 +3,22 @@ set_thread_count $::env(THREADS)
 read_db $::env(DB)
 set limit 35.0
 
+# SPARE PREFIX
+# Read from the level's layout settings as text, since sourcing them makes
+# the build's report folder.
+set channel [open flow/$level/config.tcl]
+set settings [read $channel]
+close $channel
+if {![regexp -line {^set spare_prefix (\S+)\s*$} $settings -> spare_prefix]} {
+    error "flow/$level/config.tcl sets no spare_prefix"
+}
+
 # CELL COUNT
 # Taps, fillers and decaps have no threshold that matters, and the tiles are
-# counted from their own database.
+# counted from their own database. Spares are counted apart: they hold no
+# logic until a change puts them to use.
 set counts [dict create R 0 L 0 SL 0]
+set spares [dict create R 0 L 0 SL 0]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -16,8 +28,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> threshold]} {
         error "cell $name of [$inst getName] has no threshold suffix"
     }
-    dict incr counts $threshold
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        dict incr spares $threshold
+    } else {
+        dict incr counts $threshold
+    }
 }
+set spare_total [tcl::mathop::+ {*}[dict values $spares]]
 set total [tcl::mathop::+ {*}[dict values $counts]]
 if {$total == 0} {
     error "no standard cells in $::env(DB)"
@@ -29,13 +46,15 @@ set channel [open $report w]
 puts $channel "database $::env(DB)"
 puts $channel [format "cells %d, RVT %d, LVT %d, SLVT %d, SLVT share %.2f%%" \
     $total [dict get $counts R] [dict get $counts L] [dict get $counts SL] $share]
+puts $channel [format "spares (%s*) not counted: %d, RVT %d, LVT %d, SLVT %d" \
+    $spare_prefix $spare_total [dict get $spares R] [dict get $spares L] [dict get $spares SL]]
 close $channel
-puts [format "%s: %d cells, SLVT %d (%.2f%%)" [file tail $::env(DB)] $total [dict get $counts SL] $share]
+puts [format "%s: %d cells, SLVT %d (%.2f%%), %d spares not counted" [file tail $::env(DB)] $total [dict get $counts SL] $share $spare_total]
 
 # WHOLE DESIGN
 # At the top, the eight tiles count with the figures of the tile's own run.
 set verdict PASS
-set summary [format "SLVT %.1f%% of %d cells" $share $total]
+set summary [format "SLVT %.1f%% of %d cells (%d spares apart)" $share $total $spare_total]
 if {$share > $limit} {
     set verdict FAIL
 }
@@ -46,11 +65,16 @@ if {$level eq "top"} {
     if {![regexp {cells (\d+), RVT \d+, LVT \d+, SLVT (\d+),} $text -> tile_total tile_slvt]} {
         error "no cell counts in $::env(TILE_REPORT)"
     }
+    if {![regexp {spares \(\S+\) not counted: (\d+),} $text -> tile_spares]} {
+        error "no spare count in $::env(TILE_REPORT), which may predate the spares"
+    }
     set design_total [expr {$total + 8 * $tile_total}]
     set design_share [expr {100.0 * ([dict get $counts SL] + 8 * $tile_slvt) / $design_total}]
-    append summary [format ", %.1f%% of %d cells with the tiles" $design_share $design_total]
+    append summary [format ", %.1f%% of %d cells with the tiles (%d spares apart)" $design_share $design_total \
+        [expr {$spare_total + 8 * $tile_spares}]]
     set channel [open $report a]
-    puts $channel [format "with eight tiles: cells %d, SLVT share %.2f%%" $design_total $design_share]
+    puts $channel [format "with eight tiles: cells %d, SLVT share %.2f%%, spares not counted %d" $design_total $design_share \
+        [expr {$spare_total + 8 * $tile_spares}]]
     close $channel
     if {$design_share > $limit} {
         set verdict FAIL
