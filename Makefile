@@ -51,7 +51,7 @@ $(TILE)/synth/gtl_tile.v: $(TILE_RTL) designs/gtl_tile.json $(TILE_SDC) tools/sy
 	mkdir -p $(TILE)/logs
 	$(SYNTH) gtl_tile constraints/gtl_tile.flow.sdc $(TILE)/synth $(RTL) 2>&1 | tee $(TILE)/logs/synth.log
 
-$(TILE)/floorplan.odb: $(TILE)/synth/gtl_tile.v $(TILE_SETUP) flow/pins.tcl flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/pins.tcl flow/tile/pdn.tcl
+$(TILE)/floorplan.odb: $(TILE)/synth/gtl_tile.v $(TILE_SETUP) flow/pins.tcl flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/pins.tcl flow/tile/pdn.tcl flow/spares.tcl flow/tile/spares.tcl
 	$(PNR) flow/tile/floorplan.tcl 2>&1 | tee $(TILE)/logs/floorplan.log
 
 # The drop analysis is fed at the supply pins, so their places are written
@@ -139,7 +139,7 @@ $(TOP)/synth/gtl_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/views/gtl_tile
 	BLOCKS=gtl_tile BLOCK_LIBS=$(TILE)/views/gtl_tile.SS.lib \
 	    $(SYNTH) gtl_top constraints/gtl_top.flow.sdc $(TOP)/synth $(RTL) 2>&1 | tee $(TOP)/logs/synth.log
 
-$(TOP)/floorplan.odb: $(TOP)/synth/gtl_top.v $(TOP_SETUP) $(TILE)/views/gtl_tile.lef flow/pins.tcl flow/top/floorplan.tcl flow/tile/scan_swap.tcl flow/top/pins.tcl flow/top/pdn.tcl
+$(TOP)/floorplan.odb: $(TOP)/synth/gtl_top.v $(TOP_SETUP) $(TILE)/views/gtl_tile.lef flow/pins.tcl flow/top/floorplan.tcl flow/tile/scan_swap.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/spares.tcl flow/top/spares.tcl
 	$(PNR) flow/top/floorplan.tcl 2>&1 | tee $(TOP)/logs/floorplan.log
 
 $(TOP)/place.odb: $(TOP)/floorplan.odb $(TOP_SETUP) flow/top/place.tcl flow/top/scan_stitch.tcl
@@ -202,7 +202,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_DIR = build/signoff_steps
 OWN_CHECKS = "scan-shift LEVEL=tile" "scan-shift LEVEL=top" "four-state LEVEL=tile" "four-state LEVEL=top" \
 	"flat-timing" "check-slvt LEVEL=top" "check-floorplan LEVEL=tile" "check-floorplan LEVEL=top" "ir-maps" \
-	"cell-classes" "hold-paths"
+	"cell-classes" "hold-paths" "check-spares LEVEL=tile" "check-spares LEVEL=top"
 LAYOUTS = tile top
 
 signoff:
@@ -305,7 +305,7 @@ ci: test ci-mutants tile-place tile-equiv test-early
 # PICTURES
 # Layout pictures for the run records, cut to a 48-colour palette.
 PICTURES = runs/img/gtl_tile_place.png runs/img/gtl_tile_final.png runs/img/gtl_top_place.png runs/img/gtl_top_final.png \
-	runs/img/gtl_top_gds.png
+	runs/img/gtl_top_gds.png runs/img/gtl_tile_spares.png runs/img/gtl_top_spares.png
 
 .PHONY: pictures
 pictures: $(PICTURES)
@@ -313,6 +313,21 @@ pictures: $(PICTURES)
 runs/img/gtl_%.png: build/gtl_$$(firstword $$(subst _, ,$$*))/reports/$$(lastword $$(subst _, ,$$*)).png
 	mkdir -p runs/img
 	magick $< -colors 48 PNG8:$@
+
+# The spare clusters marked over the placed cells: the whole tile, and the
+# top's north strip.
+SPARES_PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init -no_splash flow/spares_picture.tcl
+
+runs/img/gtl_tile_spares.png: $(TILE)/final.def flow/spares_picture.tcl
+	mkdir -p runs/img $(TILE)/reports
+	DEF=$(TILE)/final.def IMAGE=$(TILE)/reports/spares.png $(SPARES_PICTURE) > $(TILE)/logs/spares.picture.log 2>&1
+	magick $(TILE)/reports/spares.png -colors 48 PNG8:$@
+
+runs/img/gtl_top_spares.png: $(TOP)/final.def flow/spares_picture.tcl $(TILE)/views/gtl_tile.lef
+	mkdir -p runs/img $(TOP)/reports
+	BLOCK_LEFS=$(TILE)/views/gtl_tile.lef DEF=$(TOP)/final.def IMAGE=$(TOP)/reports/spares.png AREA="0 165 525.744 196.56" \
+	    $(SPARES_PICTURE) > $(TOP)/logs/spares.picture.log 2>&1
+	magick $(TOP)/reports/spares.png -colors 48 PNG8:$@
 
 # The routed top with the tiles' own wiring, drawn from the merged GDS.
 runs/img/gtl_top_gds.png: $(TOP)/final.gds flow/gds_picture.py

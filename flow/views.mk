@@ -23,16 +23,16 @@ $(VIEWS)/logs:
 views: $(addprefix views-,$(VIEW_LEVELS)) $(VIEWS)/manifest.txt $(VIEWS)/work/gtl_top/lef.same
 
 # RELEASED TOP LEF
-# The top keeps the pins, pin order, outline and grid of release 1.1, so its
+# The top keeps the pins, pin order, outline and grid of release 1.2, so its
 # LEF must equal that release's byte for byte. The digest is sha256sum's of
-# build/views/gtl_top/gtl_top.lef from run r14 (commit 2c562af), which also
-# equalled release 1.0's.
+# build/views/gtl_top/gtl_top.lef from run r14 (commit 2c562af, release 1.1),
+# which equalled release 1.0's, and which release 1.2 kept (commit 9472ded).
 TOP_LEF_SHA256 = fe14657e57c7f0a4e460609e30280fb73c95f62d5db727bf6311be32198b8327
 
 define check_top_lef
 	@digest=$$(sha256sum $(1) | cut -d' ' -f1); \
-	if [ "$$digest" = "$(TOP_LEF_SHA256)" ]; then echo "views-lef-release gtl_top: PASS, equal to release 1.1's"; \
-	else echo "views-lef-release gtl_top: FAIL, $(1) differs from release 1.1's (sha256 $$digest)"; exit 1; fi
+	if [ "$$digest" = "$(TOP_LEF_SHA256)" ]; then echo "views-lef-release gtl_top: PASS, equal to release 1.2's"; \
+	else echo "views-lef-release gtl_top: FAIL, $(1) differs from release 1.2's (sha256 $$digest)"; exit 1; fi
 endef
 
 $(VIEWS)/work/gtl_top/lef.same: $(VIEWS)/gtl_top/gtl_top.lef
