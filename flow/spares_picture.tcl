@@ -9,6 +9,7 @@ foreach lef $lefs {
 }
 read_def $::env(DEF)
 set image [file normalize $::env(IMAGE)]
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 960}]
 set area {}
 if {[info exists ::env(AREA)]} {
     set area [list -area $::env(AREA)]
@@ -23,5 +24,5 @@ gui::show {
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     puts "spare cells marked: [select -type Inst -name spare_* -highlight 0]"
-    save_image {*}$area -width 960 $image
+    save_image {*}$area -width $width $image
 } false

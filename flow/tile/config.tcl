@@ -43,16 +43,14 @@ set plain_flop DFFHQNx1_ASAP7_75t
 set chain_sweep_height 2.16         ;# eight rows a sweep
 
 # SPARE CELLS
-# Each cluster holds every kind, two of the inverter, flop and AO22 (a MUX2
-# with an inverter), a delay cell for hold and a constant one. Gates are LVT,
-# since a fix lands on a path that is already short of slack; flops, the
-# clock gate and the delay cell match the registers and the hold repair.
+# Each cluster holds every kind, with two flops and two inverters. Gates are
+# LVT, since a fix lands on a path that is already short of slack; the flops
+# and the clock gate match the registers.
 set spare_cluster {
     SDFHx1_ASAP7_75t_R 2  ICGx1_ASAP7_75t_R 1  INVx2_ASAP7_75t_L 2  BUFx4_ASAP7_75t_L 1
     NAND2x1_ASAP7_75t_L 1  NOR2x1_ASAP7_75t_L 1  AOI21x1_ASAP7_75t_L 1  AOI22x1_ASAP7_75t_L 1
     OAI21x1_ASAP7_75t_L 1  OAI22x1_ASAP7_75t_L 1  XOR2x2_ASAP7_75t_L 1  XNOR2x2_ASAP7_75t_L 1
-    AO22x1_ASAP7_75t_L 2  AO21x1_ASAP7_75t_L 1  OA21x2_ASAP7_75t_L 1  HB1xp67_ASAP7_75t_R 1
-    TIEHIx1_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_L 1  AO21x1_ASAP7_75t_L 1  OA21x2_ASAP7_75t_L 1
 }
 set spare_columns 4
 set spare_rows 3

@@ -82,6 +82,7 @@ set chain_arrival_tolerance 5.0     ;# ps at FF, leaves taken as clocked togethe
 
 # CLOCK TREE
 set cts_max_skew 70                 ;# the builder keeps about 58 ps back for routing where it builds skew on purpose
+set clock_buffer_distance 100       ;# um, longest tree net, against a 217 ps slew at SS on a 170 um net
 set routed_max_skew 40              ;# ps, the routed tree evened out to this
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L

@@ -14,7 +14,8 @@ repair_settings $area_per_period
 # (max_clock_tree_path), which the tree builder takes off at their clock pins,
 # so that the tiles' registers meet the top's near its mean arrival.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[tree_options $cts_max_skew]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -distance_between_buffers $clock_buffer_distance \
+    {*}[tree_options $cts_max_skew]
 report_cts -out_file $report_dir/cts.tree.rpt
 estimate_parasitics -placement
 read_built_sdc $flow_sdc $build_dir/logs/cts.sdc.log
