@@ -315,7 +315,7 @@ runs/img/gtl_%.png: build/gtl_$$(firstword $$(subst _, ,$$*))/reports/$$(lastwor
 	magick $< -colors 48 PNG8:$@
 
 # The spare clusters marked over the placed cells: the whole tile, and the
-# top's north strip.
+# middle of the top's north strip, where the cells are drawn at this scale.
 SPARES_PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init -no_splash flow/spares_picture.tcl
 
 runs/img/gtl_tile_spares.png: $(TILE)/final.def flow/spares_picture.tcl
@@ -325,7 +325,7 @@ runs/img/gtl_tile_spares.png: $(TILE)/final.def flow/spares_picture.tcl
 
 runs/img/gtl_top_spares.png: $(TOP)/final.def flow/spares_picture.tcl $(TILE)/views/gtl_tile.lef
 	mkdir -p runs/img $(TOP)/reports
-	BLOCK_LEFS=$(TILE)/views/gtl_tile.lef DEF=$(TOP)/final.def IMAGE=$(TOP)/reports/spares.png AREA="0 165 525.744 196.56" \
+	BLOCK_LEFS=$(TILE)/views/gtl_tile.lef DEF=$(TOP)/final.def IMAGE=$(TOP)/reports/spares.png AREA="130 160 395 196.56" WIDTH=1920 \
 	    $(SPARES_PICTURE) > $(TOP)/logs/spares.picture.log 2>&1
 	magick $(TOP)/reports/spares.png -colors 48 PNG8:$@
 

@@ -391,11 +391,11 @@ hold-paths:
 # SPARE CELLS
 # Spares by kind at each level, and the reach in um from any other cell to
 # the nearest cluster that holds every kind. The tile has 12 clusters, each
-# with two flops, inverters and AO22s, a delay cell, a constant one and one
-# of every other kind. The top has 40 clusters of one of every kind, with
-# three flops in each of its 12 north clusters.
+# with two flops, two inverters and one of every other kind. The top has 40
+# clusters of one of every kind, with three flops in each of its 12 north
+# clusters.
 SPARES_TILE_KINDS = SDFHx1:24 ICGx1:12 INVx2:24 BUFx4:12 NAND2x1:12 NOR2x1:12 AOI21x1:12 AOI22x1:12 \
-	OAI21x1:12 OAI22x1:12 XOR2x2:12 XNOR2x2:12 AO22x1:24 AO21x1:12 OA21x2:12 HB1xp67:12 TIEHIx1:12
+	OAI21x1:12 OAI22x1:12 XOR2x2:12 XNOR2x2:12 AO22x1:12 AO21x1:12 OA21x2:12
 SPARES_TOP_KINDS = SDFHx1:64 ICGx1:40 INVx2:40 BUFx4:40 NAND2x1:40 NOR2x1:40 AOI21x1:40 AOI22x1:40 \
 	OAI21x1:40 OAI22x1:40 XOR2x2:40 XNOR2x2:40 AO22x1:40 AO21x1:40 OA21x2:40
 SPARES_TILE_PARTIAL =
