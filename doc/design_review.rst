@@ -345,8 +345,8 @@ readout bit of a tile, and a changed clock gate enable.
    * - DR-64
      - No spare can repair hold after a fix hangs a spare flop on a leaf net, since every spare gate is a fast LVT cell.
      - serious
-     - Every tile cluster and every north cluster of the top holds an RVT delay cell (HB1xp67). The plan says to pick the leaf with the most hold slack within reach and to time hold on it at FF first.
-     - ``check-spares`` (HB1xp67 counted by level), plan, Using the spares.
+     - Delay cells were built into every tile cluster and the top's north clusters and taken out again: that tile drew 7.545 mW against 7.461 mW, beyond the power that release 1.3 allows, and that top missed setup (run r19). The plan says to pick the leaf with the most hold slack within reach, to time hold on it at FF first, and to repair it with the cluster's buffer or an inverter pair.
+     - Plan, Using the spares, and run r19.
    * - DR-65
      - Spare flops with their clock tied low must be hung on a built tree later; clocking them from the start behind a cluster clock gate was proposed.
      - moderate
@@ -365,7 +365,7 @@ readout bit of a tile, and a changed clock gate enable.
    * - DR-68
      - The north strip holds 82% of the top's cells but 12 of 40 clusters, each top cluster had one inverter, and a spare flop in a channel is likely hung on a net that drives a tile's clock pin.
      - moderate
-     - The north clusters get a second inverter, a delay cell and a constant one. Every cluster keeps every kind, since the reach bound covers the channels and margins. The plan forbids connecting a spare to a net that drives a tile's ``clk`` pin. The check's report lists every cluster's box.
+     - Every cluster keeps every kind, since the reach bound covers the channels and margins, and the north clusters hold three flops. A second inverter, a delay cell and a constant one in the north clusters were built and taken out again, since that layout missed setup by 58.2 ps (run r19). The plan forbids connecting a spare to a net that drives a tile's ``clk`` pin. The check's report lists every cluster's box.
      - ``check-spares`` (counts by kind and cluster boxes, top), plan, Using the spares.
    * - DR-69
      - The object broadcast into the tiles and the tile's readout halves have no room for a detour, and the plan did not say so.
@@ -390,13 +390,13 @@ readout bit of a tile, and a changed clock gate enable.
    * - DR-73
      - The clusters had only tie-low cells, so a fix that needs a one used up an inverting spare, and the free tie capacity was not stated.
      - minor
-     - Every tile cluster and every north cluster of the top holds a TIEHIx1 with its output open. The plan states the free loads on the ties (13 in the tile and in the north clusters, 7 elsewhere at the top).
-     - ``check-spares`` (TIEHIx1 counted, tie fanout at most 16).
+     - A TIEHIx1 in every cluster was built and taken out with the delay cells (run r19, DR-64). A one comes from the open output of a tied-low inverting spare. The plan states the free loads on the ties (2 in the tile, 15 in the north clusters, 7 elsewhere at the top).
+     - ``check-spares`` (tie fanout at most 16).
    * - DR-74
      - Every kind but the flop and the inverter is once per cluster, so a second use reaches the next cluster, up to about 48 um away in the tile.
      - moderate
-     - The tile's clusters hold two AO22, the gate of the largest detour. The plan states the second-use reach and that such a use is timed like any other path.
-     - Plan, Using the spares, and ``check-spares`` (AO22x1 24 a tile).
+     - A second AO22 in every tile cluster was built and taken out with the delay cells (run r19, DR-64). The plan states the second-use reach and that such a use is timed like any other path.
+     - Plan, Using the spares.
    * - DR-75
      - Nothing keeps routing tracks free over the clusters, and no metal-only fix has been rehearsed on a layout with spares.
      - moderate

@@ -628,3 +628,55 @@ supply pins and the bumps with their source points, the tile's outline and
 pins, and the clock ports' budgets. Inside the core the margins west and east
 of the tile columns carry added M5 and M7 straps, which the LEF does not
 show.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new stepping of release 1.2 that adds spare cells to both
+levels, so that a later fix can be made in the metal layers alone. The
+function, the address map and every port's cycle behaviour are release 1.2's.
+
+What changes for chip integration:
+
+* The netlists with and without supplies, the GDS, the SPEF and the Liberty
+  models of both levels hold the spares. Every spare and its tie cells are
+  named ``spare_c<cluster>_<cell>_<index>``, and the tie nets
+  ``spare_c<cluster>_tie_<index>``.
+* The spares are tied off, unscanned and unclocked. Every input is tied low
+  by a TIELOx1 in its cluster, every output is open, and the flops and clock
+  gates have their clock, enable, scan enable and scan input low. They are on
+  no scan chain and no clock tree, and draw only leakage.
+* The tiles' views are new, and the tile's clock-to-output and setup figures
+  at its pins change within the partition budgets above.
+
+===========  ==========  =========
+cell         each tile   top
+===========  ==========  =========
+SDFHx1       24          64
+ICGx1        12          40
+INVx2        24          40
+BUFx4        12          40
+NAND2x1      12          40
+NOR2x1       12          40
+AOI21x1      12          40
+AOI22x1      12          40
+OAI21x1      12          40
+OAI22x1      12          40
+XOR2x2       12          40
+XNOR2x2      12          40
+AO22x1       12          40
+AO21x1       12          40
+OA21x2       12          40
+TIELOx1      36          132
+total        240         756
+===========  ==========  =========
+
+The flops, clock gates and ties are RVT and the other spare gates LVT. A tile holds
+12 clusters and the top 40, and every standard cell of a tile lies within
+30 um of a cluster, and every one of the top within 40 um.
+
+What does not change: the top's pins and their shapes and order, the outline,
+the LEF (``make views`` compares it with release 1.2's by its digest), the
+number of scan chains and their lengths (the order within a chain follows the
+new placement), the supply pins, the grid and the bumps with their source
+points, the tile's outline and pins, and the clock ports' budgets.

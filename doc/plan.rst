@@ -538,8 +538,6 @@ AOI, OAI     21x1, 22x1  LVT    the inverting complex gates
 XOR, XNOR    2x2         LVT    parity and compare fixes
 MUX2         AO22x1      LVT    the kit has no MUX2; AO22 with the cluster's
                                 inverter on the select makes one
-delay        HB1xp67     RVT    hold repair after a fix, as the flow's own
-constant 1   TIEHIx1     RVT    for a fix that needs a one
 AO, OA       AO21x1,     LVT    the most used gates of both netlists
              OA21x2
 tie          TIELOx1     RVT    ties every spare input low
@@ -559,18 +557,28 @@ Capacity
 =====  ========  ============================  =====  =====  ====  =====  ======  ========
 level  clusters  flops per cluster             flops  gates  ties  cells  area    of cells
 =====  ========  ============================  =====  =====  ====  =====  ======  ========
-tile   12        2                             24     216    48    288    35.5    0.96%
-top    40        3 in the north strip, else 1  64     596    132   792    101.6   1.84%
+tile   12        2                             24     180    36    240    32.2    0.80%
+top    40        3 in the north strip, else 1  64     560    132   756    99.7    1.76%
 =====  ========  ============================  =====  =====  ====  =====  ======  ========
 
 Gates count every spare cell that is neither a flop nor a tie-off, the clock
-gates, delay cells and constant ones included, ties are the TIELOx1 cells
-that hold the inputs, and area is in square microns with the ties. A tile
-cluster holds two inverters, two AO22, a delay cell, a constant one and one
-of every other gate. A top cluster holds one of each gate, and a north
-cluster also a second inverter, a delay cell and a constant one. The tile's
-spares are 0.96% of its 29,915 cells and the top's 1.84% of its 42,940, both
-within 2%. At the top, 12 clusters lie along
+gates included, ties are the TIELOx1 cells that hold the inputs, and area is
+in square microns with the ties. A tile cluster holds two inverters and one
+of every other gate, and a top cluster one of each gate. The tile's spares
+are 0.80% of its 29,915 cells and the top's 1.76% of its 42,940, both within
+2%.
+
+The review asked for a delay cell and a constant one in every cluster, a
+second AO22 in the tile's, and a second inverter in the top's north clusters
+(DR-64, DR-68, DR-73, DR-74). Both levels were built with them (run r19). The
+tile then drew 7.545 mW against 7.461 mW without them, which takes the top's
+stress power about 0.7 mW past release 1.2's, against the 0.20 mW that this
+release allows. The top's placement read 47.1 ps where the clusters of one
+gate each read 62.6 ps, global routing left an overflow of 731 against 51,
+and the routed top missed setup by 58.2 ps in the flow's own timing. The
+clusters therefore hold the kinds above. A fix takes a one from the open
+output of a tied-low inverting spare, and hold delay from the BUFx4 and an
+inverter pair. At the top, 12 clusters lie along
 the north strip (object registers, broadcast, prescalers, final-OR and AXI),
 which holds 82% of the top's cells, 9 along the channel between the tile
 rows, 9 along the south strip, and two in each of the west and east margins
@@ -620,8 +628,8 @@ Tie-off and test
 * Every spare input is tied low by a TIELOx1 inside its cluster. The kit's
   Liberty gives the tie cells no fanout, capacitance or transition limit, so
   we hold each to 16 loads, which keeps a tie net within its cluster.
-  A tile cluster has 51 inputs on four ties and a top cluster 41 on three
-  (51 on four in the north strip), which leaves 13, 7 and 13 loads of tie
+  A tile cluster has 46 inputs on three ties and a top cluster 41 on three
+  (49 on four in the north strip), which leaves 2, 7 and 15 loads of tie
   capacity for a fix that needs a zero.
 * Outputs are left open.
 * A spare flop has its clock, scan enable, scan input and data tied low.
@@ -647,8 +655,8 @@ Using the spares
   logic that it joins. Never to a net that drives a tile's ``clk`` pin: that
   moves the tile's whole clock arrival. The added pin and wire, about 6 fF
   within 30 um, delay that leaf's other sinks by a few picoseconds, so hold
-  on them is timed at FF before the change is signed off, and the cluster's
-  delay cell is there to repair it. The kit's scan flop has only an inverted
+  on them is timed at FF before the change is signed off, and repaired with
+  the cluster's buffer or inverters where it falls short. The kit's scan flop has only an inverted
   output, so a fix that needs the true value uses the cluster's inverter.
   A flop that reaches a control output needs a reset term from spare gates.
 * Test patterns are generated again after any logic fix. A spare flop left
@@ -668,8 +676,7 @@ Using the spares
   one cluster cannot build.
 * A second fix of the same kind in one area takes the next cluster. In the
   tile the second-nearest cluster is up to about 48 um away, so the second
-  use is timed like any other path. The tile's clusters hold two AO22 for
-  that reason.
+  use is timed like any other path.
 
 A metal-only change keeps every instance, spares, ties, taps and fill
 included, with its master, place and orientation. It adds and removes no
@@ -724,10 +731,10 @@ spares raise is looked at, and fixed in the flow where the flag is right.
 Expected figures
 ~~~~~~~~~~~~~~~~
 
-* Leakage at TT: 0.27 uW a tile and 0.82 uW at the top, 3.0 uW in the whole
+* Leakage at TT: 0.26 uW a tile and 0.81 uW at the top, 2.9 uW in the whole
   design, well within the 0.20 mW that the top's stress power may rise.
 * Tile utilization at the start: 52% of the logic as before, 52.4% with the
-  spares' 35.5 um2 on the 8,346 um2 core.
+  spares' 32.2 um2 on the 8,346 um2 core.
 * Cells without taps, fill and spares stay about 282,000 against 285,000.
 * Timing: placement works around 12 small fixed blocks per tile and 40 at the
   top, each about 3.5 by 1 um. We expect a few picoseconds on setup and no
