@@ -29,6 +29,8 @@ r15      folded 1.1, own checks  6995684  +15.8     0         +10.1      0      
 r16      tile trials, 1.2        d748411  +33.6     0         +11.2      0         0    4,650
 r17      top trials, 1.2         11a65c2  +35.3     0         +7.2       0         n/a  n/a
 r18      clean 1.2, top FAIL     9472ded  +19.4     0         +11.3      0         0    5,569
+r19      spare trials, 1.3       96a04ae  +12.4     0         +15.1      0         n/a  n/a
+r20      clean 1.3, PASS         86c7317  +17.0     0         +9.4       0         0    5,650
 =======  ======================  =======  ========  ========  =========  ========  ===  ==========
 
 Runs r01 to r03 B used flow scripts that were committed later, in 6c8167e, and
@@ -65,3 +67,9 @@ rebuilds exactly, and r17's row gives trial T9's partial sign-off of the top
 Run r18 is ``make signoff`` on a fresh clone for release 1.2. Its row gives
 the top, which failed only its power goal, a listed pending item
 (``r18_release_1_2.rst``).
+
+Run r19 gives the spare trials of release 1.3 at both levels; its row is the
+flow's own final timing of the kept trial (T5), whose top ``make`` at
+96a04ae rebuilds exactly (``r19_spare_trials.rst``). Run r20 is ``make
+signoff`` on a fresh clone for release 1.3. Its row gives the top, whose area
+counts its own cells with the spares (``r20_release_1_3.rst``).

@@ -94,7 +94,8 @@ Trials
      - +22.8
      - +65.5 / +34.7 / +15.6 / +12.4
      - 42,920
-     - clock checks pass at SS, TT and FF; kept
+     - clock checks pass at SS, TT and FF; top's own power 9.03 mW in
+       sign-off's power check alone; kept
 
 Placement and global route were judged first. T3 and T4 ran side by side
 from the same tile, with the top's scripts in their own build folders, and T5
