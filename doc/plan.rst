@@ -727,6 +727,13 @@ are left free, since the tree builder refuses a dont_touch register.
 Sign-off counts the spares in power (leakage only, since their inputs never
 switch), in placement, routing and the decks. Each sign-off item that the
 spares raise is looked at, and fixed in the flow where the flag is right.
+The first build named each tie net after its tie cell, and sign-off's netlist
+reader stopped on the shared name, so equivalence, structure, power and the
+parasitics failed. That flag was right: the ties now carry their cell's name
+and the nets ``tie``. With that, sign-off raised nothing on the spares at
+either level in run r20: equivalence and the RTL check pass with the spare
+registers whose outputs reach nothing, structure lists no tie or open output,
+the spare flops are on no clock, and power gives them leakage alone.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
