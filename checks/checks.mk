@@ -404,6 +404,9 @@ SPARES_TILE_REACH = 30
 SPARES_TOP_REACH = 40
 SPARES_TIE_FANOUT = 16
 SPARES_DEF ?= $(LEVEL_DIR)/final.def
+# The spares that a metal-only fix uses, which keep their place but are no
+# longer tied off, as the fix's script lists them.
+SPARES_USED ?=
 SPARES_BLOCK_LEF ?= $(TILE)/views/gtl_tile.lef
 SPARES_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(if $(filter top,$(LEVEL)),$(SPARES_BLOCK_LEF))
@@ -418,7 +421,8 @@ check-spares:
 	$(call run_check,check-spares,$(SPARES_OUT).log,\
 	    python3 checks/spares.py --level $(LEVEL) --def $(SPARES_DEF) --lef $(SPARES_LEFS) \
 	    --kinds "$(SPARES_$(SPARES_LEVEL)_KINDS)" --reach $(SPARES_$(SPARES_LEVEL)_REACH) \
-	    --tie-fanout $(SPARES_TIE_FANOUT) --partial $(SPARES_$(SPARES_LEVEL)_PARTIAL) --report $(SPARES_OUT).rpt); \
+	    --tie-fanout $(SPARES_TIE_FANOUT) --partial $(SPARES_$(SPARES_LEVEL)_PARTIAL) \
+	    $(if $(SPARES_USED),--used $(SPARES_USED)) --report $(SPARES_OUT).rpt); \
 	exit $$status
 
 # Broken copies of the tile's DEF: one whole cluster taken out with its tie

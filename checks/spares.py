@@ -299,6 +299,7 @@ class Spares:
         self.complete = []
         self.fanouts = {}
         self.tied = 0
+        self.used = set()  # spares that a metal-only fix has put to use
         self.boxes = {}
         self.distances = []  # um, cell, cluster
         self.worst = None
@@ -389,6 +390,8 @@ class Spares:
                 self.fault("ties", f"{tie.name} drives {loads} pins, more than {limit}")
 
         for cell in self.gate_cells():
+            if cell.name in self.used:
+                continue
             for pin in cell.master.inputs():
                 if self.tied_input(cell, pin):
                     self.tied += 1
@@ -424,6 +427,8 @@ class Spares:
 
     def check_outputs(self):
         for cell in self.gate_cells():
+            if cell.name in self.used:
+                continue
             for pin in cell.master.outputs():
                 net = self.pin_net.get((cell.name, pin))
                 if net is None:
@@ -558,6 +563,8 @@ def summary(spares):
     else:
         parts.append("reach not measured")
     parts.append(f"worst tie fanout {max(spares.fanouts.values(), default=0)}")
+    if spares.used:
+        parts.append(f"{len(spares.used)} spares in use by a fix, not judged for ties and open outputs")
     return ", ".join(parts)
 
 
@@ -570,6 +577,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="um")
     parser.add_argument("--tie-fanout", type=int, required=True)
     parser.add_argument("--partial", nargs="*", default=[], help="kinds that only some clusters hold")
+    parser.add_argument("--used", help="file of the spares that a metal-only fix uses, one name a line")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
     name = f"check-spares {arguments.level}"
@@ -587,6 +595,17 @@ def main():
         if unknown:
             raise CheckError(f"partial kinds {', '.join(unknown)} are not in the kind table")
         spares.check_counts(expected, arguments.partial)
+        if arguments.used:
+            try:
+                with open(arguments.used) as listing:
+                    names = [line.strip() for line in listing if line.strip()]
+            except OSError as error:
+                raise CheckError(f"cannot read the used spares: {error}")
+            spare_names = {cell.name for cell in spares.gate_cells()}
+            unknown = [name for name in names if name not in spare_names]
+            if unknown or not names:
+                raise CheckError(f"{arguments.used} names no spare gate: {', '.join(unknown) or 'it is empty'}")
+            spares.used = set(names)
         spares.check_ties(arguments.tie_fanout)
         spares.check_outputs()
         spares.check_reach(arguments.reach)
