@@ -228,6 +228,29 @@ signoff:
 	if [ $$status -eq 0 ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL"; fi; \
 	exit $$status
 
+# METAL-ONLY FIX REHEARSAL
+# Two spare inverters of the final tile go in front of one register, routed
+# without a cell added, removed or moved, and signed off against the final
+# tile as the frozen start.
+TILE_FIX = build/gtl_tile_fix
+
+.PHONY: tile-spare-fix signoff-tile-fix check-spares-fix
+tile-spare-fix: $(TILE_FIX)/final.gds
+
+$(TILE_FIX)/final.def: $(TILE)/final.odb $(TILE)/final.spef $(TILE_SETUP) flow/tile/spare_fix.tcl
+	mkdir -p $(TILE_FIX)/logs $(TILE_FIX)/reports
+	$(PNR) flow/tile/spare_fix.tcl 2>&1 | tee $(TILE_FIX)/logs/fix.log
+
+$(TILE_FIX)/final.gds: $(TILE_FIX)/final.def flow/gds.py
+	$(GDS) -rd def_file=$< -rd gds_file=$@ 2>&1 | tee $(TILE_FIX)/logs/gds.log
+
+signoff-tile-fix: tile-spare-fix tile-synth
+	signoff run signoff/gtl_tile_fix.toml -j $(SIGNOFF_JOBS)
+
+# The fixed tile's spares, with the two in use listed.
+check-spares-fix: tile-spare-fix
+	$(MAKE) --no-print-directory check-spares LEVEL=tile SPARES_DEF=$(TILE_FIX)/final.def SPARES_USED=$(TILE_FIX)/spares_used.txt
+
 # TESTS
 # The test command of the README: the model's unit tests, the vector files
 # against their generators, and the benches at both levels.
