@@ -380,8 +380,8 @@ readout bit of a tile, and a changed clock gate enable.
    * - DR-71
      - After a fix, equivalence has no map of the used spares, ``check-spares`` would fail on the fixed layout, and the integration notes had no release 1.3 section.
      - moderate
-     - The plan has the change's script write the names of the spares that it used for ``check-spares`` and equivalence against the resynthesized RTL. The integration notes have a Release 1.3 section.
-     - Plan, Using the spares, and doc/integration.rst, Release 1.3. The used-spare list is not built yet (open).
+     - The plan has the change's script write the names of the spares that it used for ``check-spares`` and equivalence against the resynthesized RTL. The integration notes have a Release 1.3 section. ``check-spares`` takes the list (``SPARES_USED``) and fails on a list that names no spare.
+     - Plan, Using the spares, doc/integration.rst, Release 1.3, and run r21 (``make check-spares-fix``).
    * - DR-72
      - The plan kept a used spare flop off the chains to keep the test program, but patterns are generated again after any fix, and an unscanned flop costs coverage; a used flop without reset can start unknown.
      - moderate
@@ -400,8 +400,8 @@ readout bit of a tile, and a changed clock gate enable.
    * - DR-75
      - Nothing keeps routing tracks free over the clusters, and no metal-only fix has been rehearsed on a layout with spares.
      - moderate
-     - Not done in release 1.3: a routing blockage over the clusters would take M2 and M3 tracks where the tile is most crowded, and the router's metal-only rerouting moves neighbouring wires. A rehearsed fix is listed as open.
-     - Open item in the README. The routed layouts are judged by sign-off ``routing`` and ``drc``.
+     - No routing blockage over the clusters: it would take M2 and M3 tracks where the tile is most crowded, and the router's metal-only rerouting moves neighbouring wires. One fix was made on release 1.3's tile with two spare inverters and routed without violations (run r21).
+     - Run r21 (``make signoff-tile-fix``, with a ``[frozen]`` start). A fix at the top and one with a spare flop are not rehearsed.
    * - DR-76
      - A fix in the AXI domain moves the margins between ``clk`` and ``axi_clk`` and the skew allowance that the integration notes give, and a new signal between the domains needs a handshake.
      - minor

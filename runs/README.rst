@@ -31,6 +31,7 @@ r17      top trials, 1.2         11a65c2  +35.3     0         +7.2       0      
 r18      clean 1.2, top FAIL     9472ded  +19.4     0         +11.3      0         0    5,569
 r19      spare trials, 1.3       96a04ae  +12.4     0         +15.1      0         n/a  n/a
 r20      clean 1.3, PASS         86c7317  +17.0     0         +9.4       0         0    5,650
+r21      tile spare fix, PASS    620c8c4  +27.2     0         +10.6      0         0    4,690
 =======  ======================  =======  ========  ========  =========  ========  ===  ==========
 
 Runs r01 to r03 B used flow scripts that were committed later, in 6c8167e, and
@@ -73,3 +74,5 @@ flow's own final timing of the kept trial (T5), whose top ``make`` at
 96a04ae rebuilds exactly (``r19_spare_trials.rst``). Run r20 is ``make
 signoff`` on a fresh clone for release 1.3. Its row gives the top, whose area
 counts its own cells with the spares (``r20_release_1_3.rst``).
+Run r21 is a metal-only fix with two spare inverters on run r20's tile,
+signed off against it as the frozen start (``r21_spare_fix.rst``).
