@@ -13,6 +13,9 @@ SIM = poppy sim
 # models with their specify blocks off, on SIM_THREADS threads.
 SIM_THREADS ?= 4
 GATE_SIM = poppy sim -nospecify --threads $(SIM_THREADS)
+# $(SIM_BUILD_THREADS) caps the simulator's build at SIM_THREADS threads too,
+# which otherwise takes one a core.
+SIM_BUILD_THREADS = --build-threads $(SIM_THREADS)
 
 # EQUIVALENCE
 # $(call equiv,TOP,DIR,STAGES,CLOCKS) proves DIR/in/net.v against the RTL, with
