@@ -2,6 +2,7 @@
 include tools/tools.mk
 include checks/checks.mk
 include flow/views.mk
+include tests/split_reset/split_reset.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
@@ -342,12 +343,13 @@ check-spares-fix: tile-spare-fix
 
 # TESTS
 # The test command of the README: the model's unit tests, the vector files
-# against their generators, and the benches at both levels.
+# against their generators, the benches at every level, the proof and the
+# split-reset test of the configuration path.
 CI = build/ci
 SIGNOFF_JOBS ?= 8
 
 .PHONY: test test-model test-vectors test-bench test-mutants test-early ci signoff
-test: test-model test-vectors test-bench test-proof
+test: test-model test-vectors test-bench test-proof test-split-reset
 
 test-model:
 	python3 -m pytest -q model

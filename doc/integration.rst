@@ -331,13 +331,16 @@ must therefore be written before ``run`` is set.
 The two resets may be released in either order or together, and the top
 testbench does all three.
 
-* ``rst_n`` alone resets the core. The tiles and the top's core logic leave
-  reset together, one ``clk`` cycle after the synchronizer. Words in the
-  first 8 cycles after ``rst_n`` rises may be ignored, and the first
-  electron/photon word after that starts a crossing. A crossing cut by the
-  reset gives no ``dec_valid``. While the core is in reset the slave holds
-  ``AWREADY``, ``WREADY`` and ``ARREADY`` low, and a transfer accepted before
-  the slave saw the reset is answered with SLVERR.
+* ``rst_n`` alone resets the core. The core logic and the tiles take it at
+  the second ``clk`` edge after it falls, so a crossing whose ``dec_valid``
+  comes in the cycle in which ``rst_n`` falls or in the next is still decided,
+  and a later one gives none. The tiles and the top's core logic leave reset
+  together, one ``clk`` cycle after the synchronizer. Words in the first 8
+  cycles after ``rst_n`` rises may be ignored, and the first electron/photon
+  word after that starts a crossing. READY is low from the AXI cycle after the
+  one in which ``rst_n`` falls until the core has left reset, and a transfer
+  that the reset cuts is answered with SLVERR (interface note, Resets, for
+  the cycles).
 * ``s_axi_aresetn`` alone resets the slave. Every AXI output is 0 from the
   first AXI edge after the fall. A core access in flight finishes and its
   response is dropped, and a write whose valids had both been seen may land
@@ -346,11 +349,11 @@ testbench does all three.
   low until the core has left reset, so a master may start a transfer at
   once.
 
-With ``test_mode`` at 1 both synchronizers are bypassed, and ``rst_n`` and
-``s_axi_aresetn`` act on their domains at once, on assertion and on release.
-The tiles and the top's core logic then leave reset one ``clk`` cycle after
-``rst_n`` rises, through their registered copy, which the top testbench's
-``test_mode_reset`` run checks.
+With ``test_mode`` at 1 both synchronizers are bypassed, so the releases take
+effect without the two-edge synchronized release, while the assertions take
+effect as in functional operation. The tiles and the top's core logic then
+leave reset one ``clk`` cycle after ``rst_n`` rises, through their registered
+copy, which the top testbench's ``test_mode_reset`` run checks.
 
 ``rst_n`` and ``s_axi_aresetn`` have no input budget. Their path from the pin
 to the synchronizers is bounded by one ``clk`` period and has no hold check.

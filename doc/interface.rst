@@ -211,7 +211,8 @@ crossing has the algorithm's bit at 1 (a fire):
 * otherwise the count increments and the fire is blocked.
 
 So with factor ``N`` the fires ``N``, ``2N``, ``3N`` and so on pass, and
-factor 1 passes every fire. Writing a factor (any byte) clears its count.
+factor 1 passes every fire. A write to ``PRESCALE[a]`` with any strobe set,
+byte 3 alone included, clears its count.
 Counts are reset by ``rst_n``; factors are not.
 
 Readout bus
@@ -284,7 +285,9 @@ come with release 1.1; in release 1.0 their addresses are unmapped.
   ``clk`` cycle of AXI cycle ``h``, and every strobed byte lands at the same
   edge.
 * An event that lands in the same cycle as a counter clear is counted, so the
-  counter reads 1.
+  counter reads 1. An accepted start and a dropped word land in cycle 2 after
+  the word was at the top's ports, and an incomplete crossing lands in cycle 4
+  after its electron/photon word.
 * ``INCOMPLETE`` counts a crossing once, even with both words missing.
 * A factor write that lands in the cycle in which a fire is prescaled leaves
   that fire to the old factor and count, and the count ends at 0.
@@ -416,15 +419,29 @@ reset              minimum low time            clears
 The lengths let the synchronizers, the per-tile reset register and the other
 domain see the reset on at least one of its own edges.
 
+The core logic and the tiles take ``rst_n`` at the second ``clk`` edge after it
+falls, in both modes. In the cycle in which ``rst_n`` falls and in the next the
+core works as without it, so a crossing whose ``dec_valid`` comes in one of
+those cycles is still decided. From the cycle after them every register that
+``rst_n`` clears holds its reset value. The AXI slave sees the core reset at
+the first ``clk`` edge after ``rst_n`` falls, as the core logic does.
+
 * While the core domain is in reset the slave holds ``AWREADY``, ``WREADY`` and
-  ``ARREADY`` low. A transfer accepted before the slave saw the core reset is
-  completed with SLVERR (read data 0). Such a write may or may not have landed.
+  ``ARREADY`` low. A READY raised before ``rst_n`` falls can still be high in
+  the AXI cycle in which it falls, and READY is low in every later AXI cycle
+  until the core has left reset.
+* A transfer accepted before the slave saw the core reset is completed with
+  SLVERR (read data 0), unless its response is already valid, which stays as
+  it is. Such a write may or may not have landed.
+* A handshake in the AXI cycle in which ``rst_n`` falls is answered with SLVERR
+  in the next AXI cycle when ``rst_n`` falls before the ``clk`` edge in the
+  middle of that AXI cycle, and in the AXI cycle after that otherwise.
+* A transfer that has its handshake after the slave has seen the core reset is
+  answered with SLVERR in the next AXI cycle.
 * While the AXI domain is in reset every AXI output is 0, from the first AXI
   edge after ``s_axi_aresetn`` falls. A core access in flight finishes in the
   core, and its response is dropped. A write that had both valids seen before
   the reset may land although its handshake never happened.
-* A transfer that has its handshake after the slave has seen the core reset is
-  answered with SLVERR in the next AXI cycle.
 * The configuration, the prescale factors and the readout path keep their
   contents through both resets. The two masks and ``rule_enable`` keep theirs
   through ``s_axi_aresetn`` and return to their reset values with ``rst_n``.
@@ -434,14 +451,16 @@ domain see the reset on at least one of its own edges.
 * After the core reset the first accepted electron/photon word starts a
   crossing, even less than 30 cycles after a start made before the reset.
   Words in the first 8 cycles after ``rst_n`` rises may be ignored, and later
-  words are handled normally. A crossing cut by the reset gives no
-  ``dec_valid``. The tiles and the top's own core logic leave reset together,
-  one cycle after the synchronizer.
+  words are handled normally. A crossing whose ``dec_valid`` would come after
+  the cycle that follows the one in which ``rst_n`` falls gives none. The
+  tiles and the top's own core logic leave reset together, one cycle after the
+  synchronizer.
 
 With ``test_mode`` at 1 both synchronizers are bypassed, so that a tester
-controls the resets, and ``rst_n`` and ``s_axi_aresetn`` act on their domains
-at once, on assertion and on release, without the two-edge synchronized
-release. ``scan_en`` at 0 keeps the logic in functional operation. A transfer
+controls the resets. The releases then take effect without the two-edge
+synchronized release, while the assertions take effect as in functional
+operation: every AXI output is 0 from the first AXI edge after
+``s_axi_aresetn`` falls, and the core takes ``rst_n`` as above. ``scan_en`` at 0 keeps the logic in functional operation. A transfer
 already waiting then gets READY in the AXI cycle after the one in which either
 reset rises, and an electron/photon word at the ports in the cycle after
 ``rst_n`` rises starts a crossing, since the tiles and the top's core logic

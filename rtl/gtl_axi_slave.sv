@@ -4,7 +4,8 @@ module gtl_axi_slave
 (
   input  logic        s_axi_aclk,
   input  logic        rst_n,                        // AXI domain reset, synchronized
-  input  logic        core_rst_n,                   // core domain reset, seen as a level
+  input  logic        core_rst_n,                   // core domain reset, synchronized in the core domain
+  input  logic        core_rst_n_q,                 // its registered copy in the core domain
 
   // AXI4-LITE PORTS
   input  logic        s_axi_awvalid,
@@ -55,66 +56,85 @@ module gtl_axi_slave
   endfunction
 
   // STATE
+  // The slave is accepting while a READY register is high. The rest of its
+  // state is idle, waiting for the core domain or responding.
   typedef enum logic [1:0] {
     IDLE,
-    ACCEPT,                                         // READY high, handshake in this cycle
     WAIT,                                           // request with the core domain
     RESPOND                                         // BVALID or RVALID high
   } state_t;
 
   state_t state_q;
-  logic   mapped_q;
+  logic   ready_write_q;                            // AWREADY and WREADY
+  logic   ready_read_q;                             // ARREADY
   logic   last_write_q;                             // the last transfer accepted was a write
+  logic   toggle_q;
   logic   bresp_error_q;
   logic   rresp_error_q;
 
   // ARBITRATION
   // When a write and a read wait together, the kind not served last goes
   // first. Nothing is accepted while the core domain is in reset.
+  // core_rst_n falls asynchronously, so registers that it reaches through
+  // logic can take the fall at different edges. Only the READY register that
+  // an edge can raise takes it, so that no READY rises once the core reset has
+  // fallen. Everything else takes the core logic's registered copy, which
+  // falls at the first clk edge after it.
   logic        write_waiting;
   logic        read_waiting;
+  logic        accepting;
   logic        response_done;
   logic        free;
   logic        choose_write;
   logic        commit;
-  logic [15:2] address;
-  logic        mapped;
 
   assign write_waiting = s_axi_awvalid && s_axi_wvalid;
   assign read_waiting = s_axi_arvalid;
+  assign accepting = ready_write_q || ready_read_q;
   assign response_done = (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready);
-  assign free = (state_q == IDLE) || ((state_q == RESPOND) && response_done);
+  assign free = ((state_q == IDLE) && !accepting) || ((state_q == RESPOND) && response_done);
   assign choose_write = write_waiting && (!read_waiting || !last_write_q);
   assign commit = free && core_rst_n && (write_waiting || read_waiting);
-  assign address = choose_write ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
-  assign mapped = address_mapped(address);
 
   // COMPLETION
   // A transfer accepted before the slave saw the core reset ends with SLVERR.
   logic finish;
   logic finish_error;
+  logic request_mapped;
 
-  assign finish_error = !core_rst_n || !mapped_q;
-  assign finish = ((state_q == ACCEPT) && finish_error) || ((state_q == WAIT) && (finish_error || (acknowledge_toggle == request_toggle)));
+  assign finish_error = !core_rst_n_q || !request_mapped;
+  assign finish = (accepting && finish_error) || ((state_q == WAIT) && (finish_error || (acknowledge_toggle == request_toggle)));
 
-  // STATE AND HANDSHAKE REGISTERS
+  // HANDSHAKE REGISTERS
+  // READY is high for one AXI cycle, in which the handshake is made, since
+  // VALID was seen before it rose.
+  always_ff @(posedge s_axi_aclk) begin
+    if (!rst_n) begin
+      ready_write_q <= 1'b0;
+      ready_read_q <= 1'b0;
+    end else begin
+      ready_write_q <= commit && choose_write;
+      ready_read_q <= commit && !choose_write;
+    end
+  end
+
+  assign s_axi_awready = ready_write_q;
+  assign s_axi_wready = ready_write_q;
+  assign s_axi_arready = ready_read_q;
+
+  // STATE AND RESPONSE REGISTERS
   always_ff @(posedge s_axi_aclk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       last_write_q <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
       s_axi_bvalid <= 1'b0;
       bresp_error_q <= 1'b0;
       s_axi_rvalid <= 1'b0;
       rresp_error_q <= 1'b0;
       s_axi_rdata <= 32'd0;
     end else begin
-      if (state_q == ACCEPT) begin
-        s_axi_awready <= 1'b0;
-        s_axi_wready <= 1'b0;
-        s_axi_arready <= 1'b0;
+      if (accepting) begin
+        last_write_q <= ready_write_q;
         state_q <= WAIT;
       end
 
@@ -135,14 +155,6 @@ module gtl_axi_slave
         s_axi_bvalid <= 1'b0;
         s_axi_rvalid <= 1'b0;
       end
-
-      if (commit) begin
-        state_q <= ACCEPT;
-        last_write_q <= choose_write;
-        s_axi_awready <= choose_write;
-        s_axi_wready <= choose_write;
-        s_axi_arready <= !choose_write;
-      end
     end
   end
 
@@ -152,34 +164,56 @@ module gtl_axi_slave
   assign s_axi_rresp = {rresp_error_q, 1'b0};
 
   // REQUEST REGISTERS
-  // Held from the commit until the next one, which comes only after the
-  // response, so the core domain always reads them stable.
-  always_ff @(posedge s_axi_aclk) begin
-    if (commit) begin
-      request_write <= choose_write;
-      request_addr <= address;
-      mapped_q <= mapped;
-    end
-  end
+  // While no access is in flight these follow the ports, with both address
+  // channels apart, so that they depend on no VALID, which a master may drop
+  // asynchronously with its reset. The READY register that rose picks the
+  // channel, and the fields then hold until the access has ended, so the core
+  // domain always reads them stable.
+  logic        open;
+  logic [15:2] write_addr_q;
+  logic [15:2] read_addr_q;
+  logic        write_mapped_q;
+  logic        read_mapped_q;
+
+  assign open = !accepting && (state_q != WAIT);
 
   always_ff @(posedge s_axi_aclk) begin
-    if (commit && choose_write) begin
+    if (open) begin
+      write_addr_q <= s_axi_awaddr[15:2];
+      read_addr_q <= s_axi_araddr[15:2];
+      write_mapped_q <= address_mapped(s_axi_awaddr[15:2]);
+      read_mapped_q <= address_mapped(s_axi_araddr[15:2]);
       request_wdata <= s_axi_wdata;
       request_wstrb <= s_axi_wstrb;
     end
   end
 
+  assign request_write = accepting ? ready_write_q : last_write_q;
+  assign request_addr = request_write ? write_addr_q : read_addr_q;
+  assign request_mapped = request_write ? write_mapped_q : read_mapped_q;
+
   // REQUEST TOGGLE
   // The request toggles when READY rises, one AXI cycle ahead of the
   // handshake, which is safe because VALID must stay high until then. The
   // early start lets a tile read be answered 3 AXI cycles after the
-  // handshake. Either reset clears the toggle, as the core side clears the
-  // acknowledge.
+  // handshake. The toggle follows the READY register, so that the two never
+  // disagree, and the register below takes the change at the end of the
+  // accepting cycle. Either reset clears the toggle, as the core side clears
+  // the acknowledge, but only through registered copies, so that the core
+  // side has stopped issuing before it sees the cleared toggle.
+  logic axi_rst_n_q;
+
   always_ff @(posedge s_axi_aclk) begin
-    if (!rst_n || !core_rst_n) begin
-      request_toggle <= 1'b0;
-    end else if (commit && mapped) begin
-      request_toggle <= !request_toggle;
+    axi_rst_n_q <= rst_n;
+  end
+
+  assign request_toggle = toggle_q ^ (accepting && request_mapped);
+
+  always_ff @(posedge s_axi_aclk) begin
+    if (!axi_rst_n_q || !core_rst_n_q) begin
+      toggle_q <= 1'b0;
+    end else if (accepting && request_mapped) begin
+      toggle_q <= !toggle_q;
     end
   end
 

@@ -4,7 +4,7 @@ module gtl_config_bus
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         axi_rst_n,                   // AXI domain reset, seen as a level
+  input  logic         axi_rst_n,                   // AXI domain reset, synchronized in the AXI domain
   input  logic         scan_en,
 
   // REQUEST FROM THE AXI DOMAIN
@@ -62,7 +62,15 @@ module gtl_config_bus
   logic       issue;
   logic [3:0] stage_q;
 
-  assign pending = (request_toggle != acknowledge_toggle) && axi_rst_n;
+  // axi_rst_n falls asynchronously, so only this copy takes it, and the
+  // issue and the acknowledge see the fall at one edge.
+  logic axi_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    axi_rst_n_q <= axi_rst_n;
+  end
+
+  assign pending = (request_toggle != acknowledge_toggle) && axi_rst_n_q;
   assign issue = pending && (stage_q == 4'd0);
 
   always_ff @(posedge clk) begin
@@ -254,7 +262,7 @@ module gtl_config_bus
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !axi_rst_n) begin
+    if (!rst_n || !axi_rst_n_q) begin
       acknowledge_toggle <= 1'b0;
     end else if (stage_q[3]) begin
       acknowledge_toggle <= !acknowledge_toggle;

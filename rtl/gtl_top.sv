@@ -67,9 +67,10 @@ module gtl_top (
 
   // Each tile gets its own copy of the core reset, placed beside it, and the
   // top's own core logic one more. The raw port clears the synchronizer
-  // asynchronously, so only flops may follow it; a clock gate's enable that
-  // includes the reset must see a registered copy. The copies are equal, so
-  // keep stops synthesis from joining them.
+  // asynchronously, so flops may follow it but logic ahead of several flops
+  // may not, since they can take the fall at different edges. A clock gate's
+  // enable that includes the reset must see a registered copy. The copies
+  // are equal, so keep stops synthesis from joining them.
   (* keep *) logic [7:0] tile_rst_n_q;
   (* keep *) logic       top_rst_n_q;
 
@@ -130,6 +131,7 @@ module gtl_top (
     .s_axi_aclk         (s_axi_aclk),
     .rst_n              (axi_rst_n),
     .core_rst_n         (core_rst_n),
+    .core_rst_n_q       (top_rst_n_q),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
     .s_axi_awaddr       (s_axi_awaddr),

@@ -43,7 +43,7 @@ reason = "scan flops and chains are made in the layout"
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
-reason = "resets asserted asynchronously at the ports and released through a two-flop synchronizer in their own domain"
+reason = "resets asserted asynchronously at the ports and released through a two-flop synchronizer in their own domain. A synchronizer output falls with its port and reaches logic ahead of registers only in the AXI domain, where an edge can raise one READY register alone and the AXI reset takes every register it reaches to its reset value by the next edge. Every other register, the request toggle and the other domain take registered copies, which fall at one edge"
 
 [[crossing]]
 scheme = "other"
