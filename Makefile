@@ -118,9 +118,8 @@ tile-signoff: tile-final tile-synth
 
 # TOPS
 # Both arrangements of the tiles run the same scripts, each in a folder of
-# its own, with TOP_LEVEL naming the arrangement: gtl_top, two rows of four
-# (release 1.3's layout, the start of release 1.4), and gtl_top_4x2, four rows
-# of two (release 1.5).
+# its own, with TOP_LEVEL naming the arrangement: gtl_top, two rows of four,
+# and gtl_top_4x2, four rows of two.
 TOP = build/gtl_top
 TOP4 = build/gtl_top_4x2
 TOP_SDC = constraints/gtl_top.flow.sdc constraints/gtl_top.func.sdc
@@ -157,15 +156,11 @@ top4-final: $(TOP4)/final.gds $(TOP4)/reports/final.png $(call TOP4_CLOCKS,final
 	$(TOP4)/reports/final.regions.rpt $(TOP4)/reports/final.spare_room.rpt
 top4-gds: $(TOP4)/final.gds
 
-# The 2x4 top's layout is release 1.3's, the start of the metal-only change,
-# and is built from release 1.3's copies of the RTL files that release 1.4
-# changed. The 4x2 top is laid out from the current RTL.
-TOP_START_RTL = $(foreach file,$(RTL),$(or $(wildcard rtl/release13/$(notdir $(file))),$(file)))
-
-$(TOP)/synth/gtl_top.v: $(TOP_START_RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/views/gtl_tile.SS.lib
+# Both tops are laid out from the current RTL.
+$(TOP)/synth/gtl_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/views/gtl_tile.SS.lib
 	mkdir -p $(TOP)/logs
 	BLOCKS=gtl_tile BLOCK_LIBS=$(TILE)/views/gtl_tile.SS.lib \
-	    $(SYNTH) gtl_top constraints/gtl_top.flow.sdc $(TOP)/synth $(TOP_START_RTL) 2>&1 | tee $(TOP)/logs/synth.log
+	    $(SYNTH) gtl_top constraints/gtl_top.flow.sdc $(TOP)/synth $(RTL) 2>&1 | tee $(TOP)/logs/synth.log
 
 $(TOP4)/synth/gtl_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/views/gtl_tile.SS.lib
 	mkdir -p $(TOP4)/logs
@@ -238,40 +233,6 @@ endef
 $(eval $(call top_layout,$(TOP),gtl_top))
 $(eval $(call top_layout,$(TOP4),gtl_top_4x2))
 
-# METAL-ONLY CHANGE
-# Release 1.4's top is release 1.3's routed top with spare cells connected for
-# the consecutive-crossing rule, and only the touched nets routed. Its
-# synthesized netlist, from the current RTL, is what equivalence compares the
-# changed layout with.
-TOP_ECO = build/gtl_top_eco
-
-.PHONY: top-eco top-eco-synth
-TOP_ECO_CLOCKS = $(foreach corner,SS TT FF,$(TOP_ECO)/reports/final.clocks.$(corner).rpt)
-top-eco: $(TOP_ECO)/final.gds $(TOP_ECO)/reports/final.png $(TOP_ECO_CLOCKS) top-eco-synth
-top-eco-synth: $(TOP_ECO)/synth/gtl_top.v
-
-$(TOP_ECO)/synth/gtl_top.v: $(RTL) $(TOP_SDC) tools/synth.tcl $(TILE)/views/gtl_tile.SS.lib
-	mkdir -p $(TOP_ECO)/logs
-	BLOCKS=gtl_tile BLOCK_LIBS=$(TILE)/views/gtl_tile.SS.lib \
-	    $(SYNTH) gtl_top constraints/gtl_top.flow.sdc $(TOP_ECO)/synth $(RTL) 2>&1 | tee $(TOP_ECO)/logs/synth.log
-
-$(TOP_ECO)/final.def: $(TOP)/final.odb $(TOP)/final.spef $(TOP_SETUP) flow/top/rule_eco.tcl
-	mkdir -p $(TOP_ECO)/logs
-	TOP_ECO=$(TOP_ECO) $(PNR) flow/top/rule_eco.tcl 2>&1 | tee $(TOP_ECO)/logs/eco.log
-
-$(TOP_ECO)/final.gds: $(TOP_ECO)/final.def flow/top/gds.py $(TILE)/final.gds $(TILE)/views/gtl_tile.lef
-	$(PYTHON) flow/top/gds.py --def $(TOP_ECO)/final.def --top gtl_top --out $@ \
-	    --tech $(ASAP7)/KLayout/asap7.lyt \
-	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TILE)/views/gtl_tile.lef \
-	    --cells $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	    --blocks $(TILE)/final.gds 2>&1 | tee $(TOP_ECO)/logs/gds.log
-
-$(TOP_ECO)/reports/final.png: $(TOP_ECO)/final.def flow/picture.tcl
-	ROUTED=1 BLOCK_LEFS=$(TILE)/views/gtl_tile.lef DEF=$(TOP_ECO)/final.def IMAGE=$@ $(PICTURE) 2>&1 | tee $(TOP_ECO)/logs/final.picture.log
-
-$(TOP_ECO)/reports/final.clocks.%.rpt: $(TOP_ECO)/final.def $(TOP_SETUP) flow/clocks.tcl flow/top/clocks.tcl
-	TOP_BUILD=$(TOP_ECO) CORNER=$* STAGE=final $(PNR) flow/top/clocks.tcl 2>&1 | tee $(TOP_ECO)/logs/final.clocks.$*.log
-
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on the tile
 # and then on both tops, one after the other (their level checks read the
@@ -285,11 +246,11 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_DIR = build/signoff_steps
 OWN_CHECKS = "scan-shift LEVEL=tile" "scan-shift LEVEL=top" "four-state LEVEL=tile" "four-state LEVEL=top" \
 	"four-state-final" "flat-timing" "check-slvt LEVEL=top" "check-floorplan LEVEL=tile" "check-floorplan LEVEL=top" \
-	"ir-maps" "cell-classes" "hold-paths" "check-spares LEVEL=tile" "check-spares LEVEL=top" "check-start LEVEL=tile" "check-start LEVEL=top" \
+	"ir-maps" "cell-classes" "hold-paths" "check-spares LEVEL=tile" "check-spares LEVEL=top" "check-start LEVEL=tile" \
 	"scan-shift LEVEL=top_4x2" "four-state LEVEL=top_4x2" "four-state-final LEVEL=top_4x2" "flat-timing LEVEL=top_4x2" \
 	"check-slvt LEVEL=top_4x2" "check-floorplan LEVEL=top_4x2" "ir-maps LEVEL=top_4x2" "cell-classes LEVEL=top_4x2" \
 	"hold-paths LEVEL=top_4x2" "check-spares LEVEL=top_4x2"
-LAYOUTS = tile top top-eco top4
+LAYOUTS = tile top top4
 # Two stages at a time: once the tile is built, both tops go side by side.
 LAYOUT_JOBS ?= 2
 
@@ -409,12 +370,12 @@ CI_MUTANT_JOBS ?= 7
 ci-mutants:
 	$(MAKE) --no-print-directory -j 2 -O test-mutants-tile test-mutants-top SIGNOFF_JOBS=$(CI_MUTANT_JOBS)
 
-# Both tops are judged early, release 1.4's on the synthesized netlist of the
-# current RTL and the 4x2 top on its placed database, with the views of the
-# tile that the same run builds.
-test-early: $(TILE)/place.odb $(TILE_VIEWS) $(TILE)/final.gds $(TOP_ECO)/synth/gtl_top.v $(TOP4)/place.odb
+# Both tops are judged early, the 2x4 top on its synthesized netlist and the
+# 4x2 top on its placed database, with the views of the tile that the same
+# run builds.
+test-early: $(TILE)/place.odb $(TILE_VIEWS) $(TILE)/final.gds $(TOP)/synth/gtl_top.v $(TOP4)/place.odb
 	signoff run signoff/gtl_tile.toml --early $(TILE)/place.def -j $(SIGNOFF_JOBS) --out $(CI)/early_tile
-	signoff run signoff/gtl_top.toml --early $(TOP_ECO)/synth/gtl_top.v -j $(SIGNOFF_JOBS) --out $(CI)/early_top
+	signoff run signoff/gtl_top.toml --early $(TOP)/synth/gtl_top.v -j $(SIGNOFF_JOBS) --out $(CI)/early_top
 	signoff run signoff/gtl_top_4x2.toml --early $(TOP4)/place.def -j $(SIGNOFF_JOBS) --out $(CI)/early_top_4x2
 
 ci: test ci-mutants tile-place tile-equiv test-early
@@ -424,7 +385,7 @@ ci: test ci-mutants tile-place tile-equiv test-early
 # PICTURES
 # Layout pictures for the run records, cut to a 48-colour palette.
 PICTURES = runs/img/gtl_tile_place.png runs/img/gtl_tile_final.png runs/img/gtl_top_place.png runs/img/gtl_top_final.png \
-	runs/img/gtl_top_gds.png runs/img/gtl_tile_spares.png runs/img/gtl_top_spares.png runs/img/gtl_top_rule.png \
+	runs/img/gtl_top_gds.png runs/img/gtl_tile_spares.png runs/img/gtl_top_spares.png \
 	runs/img/gtl_top_4x2_place.png runs/img/gtl_top_4x2_final.png
 
 .PHONY: pictures
@@ -452,16 +413,6 @@ runs/img/gtl_top_spares.png: $(TOP)/final.def flow/spares_picture.tcl $(TILE)/vi
 	BLOCK_LEFS=$(TILE)/views/gtl_tile.lef DEF=$(TOP)/final.def IMAGE=$(TOP)/reports/spares.png AREA="130 160 395 196.56" WIDTH=1920 \
 	    $(SPARES_PICTURE) > $(TOP)/logs/spares.picture.log 2>&1
 	magick $(TOP)/reports/spares.png -colors 48 PNG8:$@
-
-# The north strip of release 1.4's top: the spares, the used spares, the new
-# nets and the existing nets that the change reconnects.
-runs/img/gtl_top_rule.png: $(TOP_ECO)/final.def flow/top/rule_picture.tcl $(TILE)/views/gtl_tile.lef
-	mkdir -p runs/img $(TOP_ECO)/reports
-	BLOCK_LEFS=$(TILE)/views/gtl_tile.lef DEF=$(TOP_ECO)/final.def USED=$(TOP_ECO)/spares_used.txt \
-	    TOUCHED=$(TOP_ECO)/reports/touched_nets.txt AREA="55 168 272 200" WIDTH=1920 IMAGE=$(TOP_ECO)/reports/rule.png \
-	    QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -exit -no_init -no_splash flow/top/rule_picture.tcl \
-	    > $(TOP_ECO)/logs/rule.picture.log 2>&1
-	magick $(TOP_ECO)/reports/rule.png -colors 48 PNG8:$@
 
 # The routed top with the tiles' own wiring, drawn from the merged GDS.
 runs/img/gtl_top_gds.png: $(TOP)/final.gds flow/gds_picture.py

@@ -20,16 +20,14 @@ TOP_ARRANGEMENT = gtl_$(TOP_CHECKED)
 TOP_CHECKS = $(if $(filter top_4x2,$(LEVEL)),$(CHECKS)/top_4x2,$(CHECKS))
 TOP_LABEL = $(if $(filter top_4x2,$(LEVEL)), top_4x2)
 
-# RELEASED TOP
-# The top's checks read release 1.4's layout, netlists and list of used
-# spares. TOP_FINAL=$(TOP) points them at release 1.3's top, which has no
-# list, and a LEVEL_DIR given on the command line still wins at the top.
-# TOP_PLACED is the build that placed the top's cells: release 1.3's, which
-# the metal-only change kept. The 4x2 top is judged in its own build, which
-# has no metal-only change and no list of used spares.
-TOP_FINAL ?= $(if $(filter top_4x2,$(LEVEL)),$(LEVEL_DIR),$(TOP_ECO))
-TOP_PLACED ?= $(if $(filter top_4x2,$(LEVEL)),$(LEVEL_DIR),$(TOP))
-TOP_SPARES_USED ?= $(if $(filter top_4x2,$(LEVEL)),,$(wildcard $(TOP_FINAL)/spares_used.txt))
+# JUDGED TOP
+# The top's checks read the layout, netlists and list of used spares of the
+# top's own build, and TOP_FINAL, or a LEVEL_DIR given on the command line,
+# points them at another. TOP_PLACED is the build that placed the top's
+# cells. A build with no spare in use has no list.
+TOP_FINAL ?= build/gtl_$(TOP_CHECKED)
+TOP_PLACED ?= $(TOP_FINAL)
+TOP_SPARES_USED ?= $(wildcard $(TOP_FINAL)/spares_used.txt)
 FINAL_DIR = $(if $(and $(filter top,$(LEVEL)),$(filter-out command line,$(origin LEVEL_DIR))),$(TOP_FINAL),$(LEVEL_DIR))
 
 # The newest of a level's stage files of one kind, or nothing.
@@ -49,8 +47,7 @@ check_level = $(if $(filter $(LEVELS),$(LEVEL)),,$(error LEVEL must be one of $(
 	ir-maps-trial ir-pictures checks-bad
 
 # FLOORPLAN AND SCAN
-# The placed database, and the routed one as well where it exists. The top's
-# placed database is release 1.3's, which the metal-only change kept.
+# The placed database, and the routed one as well where it exists.
 FLOORPLAN_DB ?= $(LEVEL_DIR)/place.odb
 FLOORPLAN_ROUTED ?= $(firstword $(wildcard $(FINAL_DIR)/final.odb $(FINAL_DIR)/route.odb))
 FLOORPLAN_CONFIG ?= flow/$(LEVEL_DESIGN)/config.tcl
@@ -385,12 +382,8 @@ checks-bad:
 # CELL CLASSES
 # The final databases' cells by the step that added them, beside the
 # synthesized netlists. The top's run takes the tile's counts for the whole
-# design, whose hold buffers and cells are bounded. The top's cells are
-# release 1.3's, which the metal-only change neither adds to nor renames, so
-# they are classed against the netlist that its placement was built from.
-# Release 1.4's synthesis numbers about a hundred of them differently, which
-# would leave those unclassified. The 4x2 top is classed against its own
-# synthesis.
+# design, whose hold buffers and cells are bounded. Each top is classed
+# against the netlist that its placement was built from.
 CLASSES_TILE_DB ?= $(TILE)/final.odb
 CLASSES_TOP_DB ?= $(TOP_FINAL)/final.odb
 CLASSES_TILE_SYNTH ?= $(TILE)/synth/gtl_tile.v
@@ -504,7 +497,7 @@ SPARES_TOP_4X2_REACH = 40
 SPARES_TIE_FANOUT = 16
 SPARES_DEF ?= $(FINAL_DIR)/final.def
 # The spares that a metal-only fix uses, which keep their place but are no
-# longer tied off, as the fix's script lists them: at the top, release 1.4's.
+# longer tied off, as the fix's script lists them.
 SPARES_USED ?= $(if $(filter top,$(LEVEL)),$(TOP_SPARES_USED))
 SPARES_BLOCK_LEF ?= $(TILE)/views/gtl_tile.lef
 SPARES_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -584,9 +577,11 @@ check-spares-bad:
 # reads the list must fail on one of them. Two copies of the top's final
 # netlist hold that flop to the rules of a spare in use: one with its D
 # open, where it stays unknown after reset, and one with it stitched into a
-# chain, which no spare may join.
+# chain, which no spare may join. A top with no spare in use has no list,
+# so no check reads one and these runs are left out, which the summary says.
 USED_BAD = $(CHECK_BAD)/spares_used
-USED_BAD_RUNS = \
+USED_BAD_RUNS = $(if $(TOP_SPARES_USED),$(USED_BAD_LIST_RUNS))
+USED_BAD_LIST_RUNS = \
 	"check-spares LEVEL=top SPARES_USED=$(USED_BAD).no_gate.txt" \
 	"check-floorplan LEVEL=top FLOORPLAN_DB=$(TOP_FINAL)/final.odb FLOORPLAN_ROUTED= FLOORPLAN_USED=$(USED_BAD).no_flop.txt" \
 	"check-slvt LEVEL=top SLVT_USED=$(USED_BAD).no_gate.txt" \
@@ -599,25 +594,31 @@ USED_BAD_RUNS = \
 
 used_bad_copies = mkdir -p $(CHECK_BAD); \
 	list=$(TOP_SPARES_USED); \
-	[ -n "$$list" ] || { echo "$@: no list of used spares in $(TOP_FINAL)"; exit 1; }; \
-	gate=$$(grep -v -m1 '_SDF' $$list); flop=$$(grep -m1 '_SDF' $$list); \
-	other=$$(awk '$$1 ~ /_ASAP7_75t_/ && $$1 !~ /^(FILLER|DECAP|TAPCELL)/ && $$2 !~ /^(spare_|\\)/ {print $$2; exit}' \
-	    $(TOP_FINAL)/final.v); \
-	[ -n "$$gate" ] && [ -n "$$flop" ] && [ -n "$$other" ] \
-	    || { echo "$@: no gate, flop and other cell for the broken lists from $$list"; exit 1; }; \
-	grep -vx "$$gate" $$list > $(USED_BAD).no_gate.txt; \
-	grep -vx "$$flop" $$list > $(USED_BAD).no_flop.txt; \
-	{ cat $$list; echo "$$other"; } > $(USED_BAD).not_spare.txt; \
-	python3 checks/break_netlist.py $(TOP_FINAL)/final.v $(CHECK_BAD)/gtl_top.spare_d_open.v --open-pin $$flop D > /dev/null \
-	    || exit 1; \
-	python3 checks/break_netlist.py $(TOP_FINAL)/final.v $(CHECK_BAD)/gtl_top.used_stitched.v --stitch-spare 100 \
-	    --spare $$flop > /dev/null || exit 1
+	if [ -z "$$list" ]; then \
+	    echo "$@: the used-spares inputs not run, since no spare is in use in $(TOP_FINAL)"; \
+	else \
+	    gate=$$(grep -v -m1 '_SDF' $$list); flop=$$(grep -m1 '_SDF' $$list); \
+	    other=$$(awk '$$1 ~ /_ASAP7_75t_/ && $$1 !~ /^(FILLER|DECAP|TAPCELL)/ && $$2 !~ /^(spare_|\\)/ {print $$2; exit}' \
+	        $(TOP_FINAL)/final.v); \
+	    [ -n "$$gate" ] && [ -n "$$flop" ] && [ -n "$$other" ] \
+	        || { echo "$@: no gate, flop and other cell for the broken lists from $$list"; exit 1; }; \
+	    grep -vx "$$gate" $$list > $(USED_BAD).no_gate.txt; \
+	    grep -vx "$$flop" $$list > $(USED_BAD).no_flop.txt; \
+	    { cat $$list; echo "$$other"; } > $(USED_BAD).not_spare.txt; \
+	    python3 checks/break_netlist.py $(TOP_FINAL)/final.v $(CHECK_BAD)/gtl_top.spare_d_open.v --open-pin $$flop D > /dev/null \
+	        || exit 1; \
+	    python3 checks/break_netlist.py $(TOP_FINAL)/final.v $(CHECK_BAD)/gtl_top.used_stitched.v --stitch-spare 100 \
+	        --spare $$flop > /dev/null || exit 1; \
+	fi
 
-# START OF THE METAL-ONLY CHANGE
+# RELEASE 1.3'S TILE
 # A level's final DEF and GDS against the digest of release 1.3's build: every
 # instance's master and place, the pins, the die area, and the layers under M1
 # cell by cell. The digest and its list of instances outside fill are made by
-# start-digest from a build of START_COMMIT and committed.
+# start-digest from a build of START_COMMIT and committed. Both tops use
+# release 1.3's tile, which check-start LEVEL=tile holds to it. The top's
+# digest was the start of release 1.4's metal-only change, whose layout is
+# built at an earlier commit (README).
 START_RELEASE = release13
 START_COMMIT = 86c7317
 START_DIGEST = checks/start/gtl_$(LEVEL).$(START_RELEASE).digest
@@ -646,11 +647,11 @@ start-digest:
 	grep "^start-digest" $$log || echo "start-digest $(LEVEL): FAIL, nothing recorded, see $$log"; \
 	exit $$status
 
-# A copy of the top's DEF with the first placed cell outside fill, taps and
-# blocks moved right by one site, the rows' step. The check must fail on it
-# and name that cell.
-START_BAD_DEF = $(CHECK_BAD)/gtl_top.moved.def
-START_BAD_RUNS = "check-start LEVEL=top START_DEF=$(START_BAD_DEF)"
+# A copy of the tile's DEF with the first placed cell outside fill and taps
+# moved right by one site, the rows' step. The check must fail on it and
+# name that cell.
+START_BAD_DEF = $(CHECK_BAD)/gtl_tile.moved.def
+START_BAD_RUNS = "check-start LEVEL=tile START_DEF=$(START_BAD_DEF)"
 
 start_bad_copy = mkdir -p $(CHECK_BAD); \
 	awk -v listing=$(START_BAD_DEF).cell ' \
@@ -662,8 +663,8 @@ start_bad_copy = mkdir -p $(CHECK_BAD); \
 	    } \
 	    {print} \
 	    END {if (!moved) exit 1; print moved > listing}' \
-	    $(TOP)/final.def > $(START_BAD_DEF) \
-	    || { echo "$@: no placed cell to move in $(TOP)/final.def"; exit 1; }
+	    $(TILE)/final.def > $(START_BAD_DEF) \
+	    || { echo "$@: no placed cell to move in $(TILE)/final.def"; exit 1; }
 
 check-start-bad:
 	@$(start_bad_copy); \
@@ -673,7 +674,7 @@ check-start-bad:
 	    total=$$((total + 1)); \
 	    log=$(CHECK_BAD)/start_run_$$total.log; \
 	    $(MAKE) --no-print-directory $$run CHECKS=$(CHECK_BAD)/runs > $$log 2>&1; status=$$?; \
-	    line=$$(grep -h '^start-digest top: ' $$log | tail -1); \
+	    line=$$(grep -h '^start-digest tile: ' $$log | tail -1); \
 	    if [ $$status -ne 0 ] && [[ $$line == *": FAIL, "*" $$cell is "* ]]; then \
 	        caught=$$((caught + 1)); echo "caught: $$line"; \
 	    else \

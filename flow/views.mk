@@ -2,10 +2,8 @@
 # The views of the tile and of both tops go to build/views/gtl_tile,
 # build/views/gtl_top and build/views/gtl_top_4x2, each with the reports of
 # its checks. work/ holds what the checks compare.
-# The 2x4 top's views are made from release 1.4's layout, the metal-only
-# change in build/gtl_top_eco (TOP_ECO, which is set after this file is read),
-# and VIEW_TOP_BUILD=build/gtl_top makes them from release 1.3's. The 4x2
-# top's come from build/gtl_top_4x2, or from VIEW_TOP4_BUILD.
+# The 2x4 top's views come from build/gtl_top, or from VIEW_TOP_BUILD, and
+# the 4x2 top's from build/gtl_top_4x2, or from VIEW_TOP4_BUILD.
 VIEWS = build/views
 VIEW_CORNERS = SS TT FF
 VIEW_CHECK_CORNERS = SS TT FF
@@ -14,7 +12,7 @@ VIEW_LEVELS = tile top top_4x2
 VIEW_TCL = flow/views/common.tcl $(KIT)
 VIEW_THREADS ?= 4
 VIEW_PNR = THREADS=$(VIEW_THREADS) VIEW_ROOT=$(VIEWS) $(PNR)
-VIEW_TOP_BUILD ?= build/gtl_top_eco
+VIEW_TOP_BUILD ?= build/gtl_top
 VIEW_TOP4_BUILD ?= build/gtl_top_4x2
 view_build = $(if $(filter top,$(1)),$(VIEW_TOP_BUILD),$(if $(filter top_4x2,$(1)),$(VIEW_TOP4_BUILD),build/gtl_$(1)))
 

@@ -5,21 +5,12 @@ patience = 3
 # constraints time the two together.
 related_clocks = [["clk", "axi_clk"]]
 
-# RELEASE 1.4
-# The consecutive-crossing rule is a metal-only change on release 1.3's
-# routed top (doc/plan.rst, Release 1.4): the synthesized netlist is the new
-# RTL's, and the layout is the start with spare cells connected.
+# RELEASE 1.6
+# The top is laid out anew from the current RTL, so it has no frozen start.
 [files]
-synth = "build/gtl_top_eco/synth/gtl_top.v"
-def = "build/gtl_top_eco/final.def"
-gds = "build/gtl_top_eco/final.gds"
-
-[frozen]
-start = "build/gtl_top/final.def"
-keep = ["placement", "base_layers", "pins", "pin_order", "outline", "netlist", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]     # outside the change's M1 to M7 and V1 to V6
-except = ["spare_c01_*", "spare_c03_*", "spare_c05_*", "rebuffer9547", "u_config_bus.top_read_q[1]$_DFF_P_"]
-reason = "the rule's spares and the two cells whose input pins moved to the rule's gates, connected without a cell added, removed, moved or resized"
+synth = "build/gtl_top/synth/gtl_top.v"
+def = "build/gtl_top/final.def"
+gds = "build/gtl_top/final.gds"
 
 # MODES
 [[mode]]
@@ -80,19 +71,3 @@ max = 69.0
 [[goal]]
 figure = "setup_slack_ns"              # 2% of the period
 min = 0.0166
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
