@@ -23,7 +23,9 @@ requirements, the interface note, the integration notes and the plan alone.
 Rows DR-90 to DR-107 come from a review of the release 1.5 derivative's plan,
 written from the layout trials of run r24, before its last trials, worked
 from the derivative's requirements, the interface note, the integration
-notes and the plan alone.
+notes and the plan alone. Rows DR-108 to DR-110 come from the reset split of
+the configuration path, found in the signed-off RTL of release 1.4, and from
+the runs of the split-reset test that followed.
 
 .. list-table::
    :header-rows: 1
@@ -569,3 +571,18 @@ notes and the plan alone.
      - minor
      - The ordering holds for wires that come down the west margin and turn east along the south strip: band 0's wires run outside band 1's in the margin and so turn lower and reach further east, which puts band 0's pins east of band 1's. The plan says so. The M7 figure is now 2.2 um of metal within a 3.3 um band.
      - Plan text.
+   * - DR-108
+     - The core reset's synchronizer output went through logic to the AXI slave's READY, state, request and response registers. A fall just before an AXI edge split them: READY taken high and the state left idle gave a write handshake that was never answered, and READY low with the state accepting gave one read two responses.
+     - serious
+     - Only the READY register of the kind that an edge can raise takes the core reset, and the READY registers are the accepting state. Completion, SLVERR and the toggle clear take the core logic's registered copy (plan, Release 1.6).
+     - ``make test-split-reset`` (every flop behind a delay of its own); ``make test-split-reset-bad`` fails on the old RTL with both cases.
+   * - DR-109
+     - The slave cleared the request toggle from the core reset at once and the configuration bus cleared the acknowledge from its registered copy, so for one cycle the two differed while the bus was out of reset and it issued the held request again: a finished write landed a second time, once after its OKAY.
+     - serious
+     - Both toggles are cleared through registered copies, and the bus gates its issue with a registered copy of the AXI reset.
+     - ``make test-split-reset`` (landed twice); seen on the old RTL in five seeds of ``make test-split-reset-bad``.
+   * - DR-110
+     - With the first mend, a master that drops its valids asynchronously with its reset split the request registers, whose enable came from the valids, and a write with the address and data of two transfers landed.
+     - serious
+     - The request fields follow the ports while no access is in flight, with both address channels apart, and the READY register that rose picks the channel.
+     - ``make test-split-reset`` with the master dropping its valids at once in half the AXI resets.

@@ -331,16 +331,10 @@ must therefore be written before ``run`` is set.
 The two resets may be released in either order or together, and the top
 testbench does all three.
 
-* ``rst_n`` alone resets the core. The core logic and the tiles take it at
-  the second ``clk`` edge after it falls, so a crossing whose ``dec_valid``
-  comes in the cycle in which ``rst_n`` falls or in the next is still decided,
-  and a later one gives none. The tiles and the top's core logic leave reset
-  together, one ``clk`` cycle after the synchronizer. Words in the first 8
-  cycles after ``rst_n`` rises may be ignored, and the first electron/photon
-  word after that starts a crossing. READY is low from the AXI cycle after the
-  one in which ``rst_n`` falls until the core has left reset, and a transfer
-  that the reset cuts is answered with SLVERR (interface note, Resets, for
-  the cycles).
+* ``rst_n`` alone resets the core, the slave's READY and the transfers that
+  it cuts, at the cycles that the interface note gives under Resets. Words in
+  the first 8 cycles after ``rst_n`` rises may be ignored, and the first
+  electron/photon word after that starts a crossing.
 * ``s_axi_aresetn`` alone resets the slave. Every AXI output is 0 from the
   first AXI edge after the fall. A core access in flight finishes and its
   response is dropped, and a write whose valids had both been seen may land
@@ -878,3 +872,32 @@ with the same kinds and checks as the 2x4 top's. The files are named
 ``gtl_top_4x2.*``. The LEF macro, the netlist module, the SPEF design and the
 Liberty cell are ``gtl_top``, as the RTL names it, and the Liberty library is
 ``gtl_top_4x2_SS`` (TT, FF), so that the two tops' models are not mixed up.
+
+Release 1.6
+-----------
+
+Release 1.6 mends the resets of the configuration path and lays the 2x4 top
+out anew from the current RTL. The tile is release 1.3's with all its views.
+The 4x2 top shares the RTL and the change.
+
+At the ports, one cycle moves: a handshake in the AXI cycle in which
+``rst_n`` falls, after the ``clk`` edge in the middle of that cycle, is
+answered with SLVERR one AXI cycle later than in release 1.4. The interface
+note's Resets section now gives when ``rst_n`` takes effect in the core, READY
+and the responses around its fall, and a response already valid. A master
+may drop its valids asynchronously with its own reset, and a write whose
+valids were seen lands, if it lands, with its own address, data and strobes.
+
+What changes for chip integration:
+
+* Every layer of the 2x4 top, its netlists with and without supplies, SPEF,
+  Liberty models and GDS. The spares are all unused again: release 1.4's
+  rule is ordinary logic, and its three flops are on the scan chains, so
+  scan captures ``dec_final_or``'s path again.
+* The top's chains hold 1,806, 1,806 and 1,804 core-domain flops and 109
+  AXI-domain flops (release 1.4: 1,804 x 3 and 95), so the patterns must be
+  generated again.
+
+What does not change: the top's pins, their shapes and order, the outline,
+the supply pins, the grid, the bumps and their source points, and the tile.
+The LEF of the top is compared with release 1.3's by ``make views``.

@@ -441,7 +441,9 @@ the first ``clk`` edge after ``rst_n`` falls, as the core logic does.
 * While the AXI domain is in reset every AXI output is 0, from the first AXI
   edge after ``s_axi_aresetn`` falls. A core access in flight finishes in the
   core, and its response is dropped. A write that had both valids seen before
-  the reset may land although its handshake never happened.
+  the reset may land, with its own address, data and strobes, although its
+  handshake never happened. The master may drop its valids as the reset falls
+  or at the next AXI edge.
 * The configuration, the prescale factors and the readout path keep their
   contents through both resets. The two masks and ``rule_enable`` keep theirs
   through ``s_axi_aresetn`` and return to their reset values with ``rst_n``.

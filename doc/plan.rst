@@ -1302,7 +1302,83 @@ scripts (flow/top), which find the tiles, pins and rows by query. What
 differs is data, in flow/top/arrangements: each tile's column, row and
 orientation, the strips, the pin plan, where the broadcast registers stand,
 the layer ranges of long nets and the spare room. The Makefile builds each
-top from one template, in build/gtl_top and build/gtl_top_4x2. The 2x4 top's
-floorplan, route and final DEF from these scripts equal those of release
-1.4's build (run r23) byte for byte, and ``make check-start`` compares its
-layout with run r20's digests in every release run.
+top from one template, in build/gtl_top and build/gtl_top_4x2. Built from
+release 1.3's RTL, the 2x4 top's floorplan, route and final DEF from these
+scripts equalled those of release 1.4's build (run r23) byte for byte.
+
+Release 1.6
+-----------
+
+Release 1.6 mends the resets of the configuration path and lays the 2x4 top
+out anew from the current RTL, with release 1.3's floorplan, pins, grid,
+bumps, spares and tile. Release 1.4's function is ordinary logic there, as
+in the 4x2 top, so the metal-only change of release 1.4 is no longer built.
+
+Resets
+~~~~~~
+
+Both resets are asserted asynchronously. A synchronizer's output falls with
+its port, at any time against the clocks, so registers that it reaches
+through logic can take a fall that comes just before an edge at that edge or
+at the next, each on its own. In release 1.5's RTL the core reset went
+through logic to the slave's READY, state, request and response registers,
+and a split between them left a write handshake unanswered or answered a
+read twice. The rule is now:
+
+* A synchronizer output may feed the D input of any register.
+* It may reach registers through logic only where a disagreement between
+  them is harmless: where one register alone takes the decision of an edge,
+  or where every register that it reaches goes to its reset value and stays
+  there for the rest of the reset.
+* Everything else takes a registered copy, whose output falls at one edge for
+  every register that it feeds.
+
+===================  ==========================================  ====================================================
+output               reaches through logic                       every other use
+===================  ==========================================  ====================================================
+core reset           the slave's READY register of the kind      the tiles' and the core logic's copies
+                     that an edge can raise                      (``tile_rst_n_q``, ``top_rst_n_q``); the slave's
+                                                                 completion, SLVERR and toggle clear take
+                                                                 ``top_rst_n_q``
+AXI reset            every slave register with a reset (all      a copy in the slave clears the request toggle, and a
+                     go to their reset values)                   copy in the configuration bus gates the issue and
+                                                                 clears the acknowledge
+===================  ==========================================  ====================================================
+
+A READY register is the accepting state itself, and AWREADY and WREADY come
+from one register, so there is no state for the READY to disagree with. The
+request toggle is the toggle register combined with the READY register that
+rose, so the core domain sees a request exactly when READY rose. The request
+fields follow the ports while no access is in flight, with the write and
+read addresses in registers of their own, and the READY register that rose
+picks between them: a master may drop its valids asynchronously with its
+own reset, so no request field may depend on a VALID. Both toggles are
+cleared through registered copies only, so the core domain has stopped
+issuing when it sees a cleared request toggle, and a held request is never
+issued twice.
+
+Every cycle of the interface note stays as it was: READY in the AXI cycle
+after the valids are seen and never at an edge that the core reset has
+passed, responses from ``h + 3`` and SLVERR from ``h + 1``, and both
+releases. One cycle moves: a handshake in the AXI cycle in which ``rst_n``
+falls, after the ``clk`` edge in the middle of that cycle, is answered with
+SLVERR one AXI cycle later than before, since the slave now sees the core
+reset when the core logic does (interface note, Resets).
+
+Cost: 14 flops more in the AXI domain (the second address channel), so the
+top's AXI-domain chain grows from 95 to 109 flops.
+
+Layout
+~~~~~~
+
+The 2x4 top runs the shared scripts with its arrangement (flow/top/
+arrangements/gtl_top.tcl), unchanged. The synthesized netlist differs from
+release 1.3's well beyond the few changed modules, since synthesis maps the
+whole top again, and so do placement and the clock tree. The worst paths
+stay those of release 1.3: the object broadcast registers in the middle of
+the north strip to tile 4 and tile 0, the farthest tile pins, where the
+broadcast gate's branch of the clock tree sets the launch. Run r25 records
+the layouts of this release and their sign-off figures.
+
+Scan: the rule's three flops and the mend's flops are on the chains, which
+hold 1,806, 1,806 and 1,804 core flops and 109 AXI-domain flops.
