@@ -30,32 +30,32 @@ gtl_tile_fix,wire_length_um,225413
 gtl_top,bench_crossing_cycles,30
 gtl_top,bench_stream_end_ns,39943.1
 gtl_top,bench_stream_start_ns,14983.1
-gtl_top,cell_area_um2,5649.62
+gtl_top,cell_area_um2,5664.71
 gtl_top,core_area_um2,101785
 gtl_top,die_area_um2,103340
-gtl_top,excepted_endpoints,248
+gtl_top,excepted_endpoints,124
 gtl_top,exceptions,6
-gtl_top,hold_slack_ns,0.009402
+gtl_top,hold_slack_ns,0.009908
 gtl_top,max_delays_ns,10.8316
 gtl_top,period_ns,0.8316
-gtl_top,power_mw,68.7223
-gtl_top,setup_slack_ns,0.016993
-gtl_top,synth_cells,21926
-gtl_top,timed_endpoints,31804
-gtl_top,wire_length_um,622511
+gtl_top,power_mw,68.6156
+gtl_top,setup_slack_ns,0.022015
+gtl_top,synth_cells,22479
+gtl_top,timed_endpoints,31876
+gtl_top,wire_length_um,615036
 gtl_top_4x2,bench_crossing_cycles,30
 gtl_top_4x2,bench_stream_end_ns,39943.1
 gtl_top_4x2,bench_stream_start_ns,14983.1
-gtl_top_4x2,cell_area_um2,6021.25
+gtl_top_4x2,cell_area_um2,5895.96
 gtl_top_4x2,core_area_um2,103464
 gtl_top_4x2,die_area_um2,104884
-gtl_top_4x2,excepted_endpoints,248
+gtl_top_4x2,excepted_endpoints,124
 gtl_top_4x2,exceptions,6
-gtl_top_4x2,hold_slack_ns,0.006737
+gtl_top_4x2,hold_slack_ns,0.006272
 gtl_top_4x2,max_delays_ns,10.8316
 gtl_top_4x2,period_ns,0.8316
-gtl_top_4x2,power_mw,76.6027
-gtl_top_4x2,setup_slack_ns,0.013331
-gtl_top_4x2,synth_cells,21874
-gtl_top_4x2,timed_endpoints,31816
-gtl_top_4x2,wire_length_um,776908
+gtl_top_4x2,power_mw,76.1085
+gtl_top_4x2,setup_slack_ns,0.024525
+gtl_top_4x2,synth_cells,22479
+gtl_top_4x2,timed_endpoints,31876
+gtl_top_4x2,wire_length_um,749066
