@@ -1320,10 +1320,7 @@ Resets
 Both resets are asserted asynchronously. A synchronizer's output falls with
 its port, at any time against the clocks, so registers that it reaches
 through logic can take a fall that comes just before an edge at that edge or
-at the next, each on its own. In release 1.5's RTL the core reset went
-through logic to the slave's READY, state, request and response registers,
-and a split between them left a write handshake unanswered or answered a
-read twice. The rule is now:
+at the next, each on its own. The rule is:
 
 * A synchronizer output may feed the D input of any register.
 * It may reach registers through logic only where a disagreement between
@@ -1357,13 +1354,14 @@ cleared through registered copies only, so the core domain has stopped
 issuing when it sees a cleared request toggle, and a held request is never
 issued twice.
 
-Every cycle of the interface note stays as it was: READY in the AXI cycle
-after the valids are seen and never at an edge that the core reset has
-passed, responses from ``h + 3`` and SLVERR from ``h + 1``, and both
-releases. One cycle moves: a handshake in the AXI cycle in which ``rst_n``
-falls, after the ``clk`` edge in the middle of that cycle, is answered with
-SLVERR one AXI cycle later than before, since the slave now sees the core
-reset when the core logic does (interface note, Resets).
+The cycles are those of the interface note: READY in the AXI cycle after the
+valids are seen and never at an edge that the core reset has passed,
+responses from ``h + 3`` and SLVERR from ``h + 1``, and both releases. The
+slave sees the core reset when the core logic does, at the first ``clk``
+edge after ``rst_n`` falls, so a handshake in the AXI cycle of the fall is
+answered with SLVERR in the next AXI cycle or, when ``rst_n`` falls after
+the ``clk`` edge in the middle of that cycle, in the one after (interface
+note, Resets).
 
 Cost: 14 flops more in the AXI domain (the second address channel), so the
 top's AXI-domain chain grows from 95 to 109 flops.

@@ -35,6 +35,10 @@ r21      tile spare fix, PASS    620c8c4  +27.2     0         +10.6      0      
 r22      ECO trials, 1.4         f9f3211  +16.8     0         +9.3       0         n/a  n/a
 r23      clean 1.4, PASS         3cb9b50  +16.8     0         +9.3       0         0    5,650
 r24      4x2 trials, sign-off    dff1054  +13.3     0         +6.7       0         0    6,021
+r25 a    2x4 top, slack only     none     -9.7      -9.7      +2.6       0         n/a  n/a
+r25 b    2x4 top, record         2aa4c2f  +22.0     0         +9.9       0         0    5,665
+r26      clean 1.6, 2x4 top      1e3e43a  +22.0     0         +9.9       0         0    5,665
+r26 4x2  clean 1.6, 4x2 top      1e3e43a  +24.5     0         +6.3       0         0    5,896
 =======  ======================  =======  ========  ========  =========  ========  ===  ==========
 
 Runs r01 to r03 B used flow scripts that were committed later, in 6c8167e, and
@@ -90,3 +94,12 @@ Run r24 gives sign-off's figures of the 4x2 top's kept layout (trial n, built
 from dff1054's scripts in a scratch folder and moved into the build), whose
 sign-off failed on the setup and power goals alone, and its record tables
 all sixteen trials (``r24_4x2_trials.rst``).
+
+Run r25 covers the reset mend of the configuration path and two layouts of
+the 2x4 top laid out anew from the current RTL: trial a, of the mend's
+second version, which was never committed, judged by sign-off's slack
+alone, and trial b, of aeed74f, whose first release run
+failed only the record and which ``signoff run --record`` then signed off
+(``r25_reset_mend.rst``). Run r26 is ``make signoff`` on a fresh clone for
+release 1.6; its rows give the 2x4 top and the 4x2 top, whose areas count
+their own cells (``r26_release_1_6.rst``).

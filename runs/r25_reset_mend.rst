@@ -75,3 +75,26 @@ brought back to +3.0 ps in the flow's timing. Trial b, from the committed
 RTL, met the setup goal without a change of the scripts. The launch of the
 broadcast gate's branch is the figure to watch in a later layout of this
 top: it moved by about 100 ps between layouts of nearly equal netlists.
+
+First release run and the record
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of 2aa4c2f rebuilt
+the three layouts equal to the builds of trial b and of the 4x2 top above,
+byte for byte, in 10 minutes. The tile gave ``SIGNOFF PASS``. The 2x4 top
+passed every check but ``record``, whose figures were release 1.3's:
+
+.. code-block:: text
+
+   FAIL  record       16 of 18 items passed, 0 s
+           fail excepted_endpoints: 124, recorded as 248 (within 0.02)
+           fail synth_cells: 22479, recorded as 21926 (within 439)
+   SIGNOFF FAIL gtl_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The run was stopped in the 4x2 top's sign-off, after the own checks had
+ended (all passed but the 4x2 top's own drop solver, 2.18% on VSS).
+``signoff run --record`` on both tops of that build then wrote their figures
+to ``runs/signoff.csv`` (1e3e43a): the 2x4 top gave ``SIGNOFF PASS`` with
++22.0 ps setup, +9.9 ps hold and 68.62 mW, and the 4x2 top failed its goals
+on power alone (76.11 mW) and met its setup goal at +24.5 ps, so that
+pending row went. Run r26 is the release run of 1e3e43a.
