@@ -880,10 +880,10 @@ Release 1.6 mends the resets of the configuration path and lays the 2x4 top
 out anew from the current RTL. The tile is release 1.3's with all its views.
 The 4x2 top shares the RTL and the change.
 
-At the ports, one cycle moves: a handshake in the AXI cycle in which
-``rst_n`` falls, after the ``clk`` edge in the middle of that cycle, is
-answered with SLVERR one AXI cycle later than in release 1.4. The interface
-note's Resets section now gives when ``rst_n`` takes effect in the core, READY
+At the ports, one cycle moves: the SLVERR response of a mapped access whose
+handshake is in the AXI cycle in which ``rst_n`` falls can come one AXI cycle
+later than in release 1.4. The interface note's Resets section gives that
+cycle, and now also when ``rst_n`` takes effect in the core, READY
 and the responses around its fall, and a response already valid. A master
 may drop its valids asynchronously with its own reset, and a write whose
 valids were seen lands, if it lands, with its own address, data and strobes.

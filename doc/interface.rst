@@ -433,9 +433,11 @@ the first ``clk`` edge after ``rst_n`` falls, as the core logic does.
 * A transfer accepted before the slave saw the core reset is completed with
   SLVERR (read data 0), unless its response is already valid, which stays as
   it is. Such a write may or may not have landed.
-* A handshake in the AXI cycle in which ``rst_n`` falls is answered with SLVERR
-  in the next AXI cycle when ``rst_n`` falls before the ``clk`` edge in the
-  middle of that AXI cycle, and in the AXI cycle after that otherwise.
+* A mapped access whose handshake is in the AXI cycle in which ``rst_n``
+  falls is answered with SLVERR in the next AXI cycle when ``rst_n`` falls
+  before the ``clk`` edge in the middle of that AXI cycle, and in the AXI
+  cycle after that otherwise. An unmapped one is answered from ``h + 1``, as
+  always, with ``h`` the AXI cycle of its handshake.
 * A transfer that has its handshake after the slave has seen the core reset is
   answered with SLVERR in the next AXI cycle.
 * While the AXI domain is in reset every AXI output is 0, from the first AXI

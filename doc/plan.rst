@@ -1358,10 +1358,10 @@ The cycles are those of the interface note: READY in the AXI cycle after the
 valids are seen and never at an edge that the core reset has passed,
 responses from ``h + 3`` and SLVERR from ``h + 1``, and both releases. The
 slave sees the core reset when the core logic does, at the first ``clk``
-edge after ``rst_n`` falls, so a handshake in the AXI cycle of the fall is
-answered with SLVERR in the next AXI cycle or, when ``rst_n`` falls after
-the ``clk`` edge in the middle of that cycle, in the one after (interface
-note, Resets).
+edge after ``rst_n`` falls. A mapped access whose handshake is in the AXI
+cycle of the fall therefore takes its SLVERR from the registered core reset,
+and an unmapped one is decided in its accepting cycle from the address
+alone; the interface note's Resets section gives both cycles.
 
 Cost: 14 flops more in the AXI domain (the second address channel), so the
 top's AXI-domain chain grows from 95 to 109 flops.
